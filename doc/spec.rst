@@ -1,0 +1,286 @@
+==========================================
+Flagstaff-AMF remote atomic filter
+==========================================
+
+1 Overview
+==========
+
+Flagstaff-AMF is the remote atomic filter of the NIC. It takes remote
+test-and-set (TAS) and fetch-or (FOR) requests on registered visited-bitmap
+regions from the packet engine, answers a request locally when its bits are
+already set in a cached copy of the word, and forwards every other request to
+host memory. It is built in ASAP7 at 1.2 GHz as one top level, ``amf_top``,
+around ``NUM_SLICES`` copies of one hardened partition, ``amf_slice``.
+``NUM_SLICES`` is 8.
+
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This document gives the internal
+organisation, the partition interface, the floorplan, the clocking and the
+budgets that follow from them.
+
+2 Levels, clocks and modes
+==========================
+
+The levels, clocks, resets and modes are listed below.
+
+========================  ===============  ==================================================
+Item                      Name             Value
+========================  ===============  ==================================================
+Top level                 ``amf_top``      crossbars, host-memory ports, acknowledge ports,
+                                           put/fence port, fence counters, registers
+Partition                 ``amf_slice``    one slice, hardened once, placed ``NUM_SLICES`` times
+Core clock                ``clk``          833 ps at SS 0.63 V 100 C, 25 ps setup and 8 ps
+                                           hold uncertainty
+Register clock            ``reg_clk``      10 ns, asynchronous to ``clk``
+Core reset                ``rst_n``        active low, asynchronous at the pin, synchronized
+                                           to ``clk`` in ``amf_top``
+Register reset            ``reg_rst_n``    active low, asynchronous at the pin, synchronized
+                                           to ``reg_clk``
+Functional mode           ``func``         ``test_mode`` = 0, ``scan_en`` = 0
+Scan shift mode           ``shift``        ``clk`` and ``reg_clk`` at 10 ns, ``test_mode`` = 1,
+                                           ``scan_en`` = 1
+========================  ===============  ==================================================
+
+ASAP7 scan flip-flops have no asynchronous reset. Every flip-flop outside the
+two reset synchronizers therefore has a synchronous reset or none. The slice
+receives the synchronized core reset and registers it once at its boundary,
+so a slice leaves reset one cycle after the top logic.
+
+3 Request flow
+==============
+
+3.1 Pipeline and latency
+------------------------
+
+A request is captured at the west edge, steered in the spine by an address
+hash to slice ``H(address)``, waits in a virtual output queue (VOQ) of its
+ingress port, and enters the slice when the slice's round-robin arbiter picks
+it. The local-hit latency is counted from the cycle of the ingress transfer
+(cycle 0) to the cycle in which ``ack<p>_valid`` is high. The registers at the
+end of each cycle are listed below.
+
+=========  ==================================================================
+Cycle end  Register
+=========  ==================================================================
+0          west capture (loads every cycle, no enable)
+1          spine steer: slice hash, region check, epoch stamp, VOQ write
+2          slice input buffer head, after the slice arbiter of the spine
+3          S0: arbitration, Bloom lookup, macros latch their address
+4          S1: tag compare, way select, operand test
+5          S2: pending-table match, qualification, allocation, acknowledge
+           queue head
+6          spine acknowledge select
+7          west acknowledge output, ``ack<p>_valid`` high in cycle 8
+=========  ==================================================================
+
+3.2 Slice hash
+--------------
+
+The slice of a word address ``a`` is
+
+``H(a) = (a[7:0] ^ a[15:8] ^ a[23:16] ^ a[31:24] ^ a[39:32]) mod NUM_SLICES``
+
+With eight slices this is ``a[2:0] ^ a[10:8] ^ a[18:16] ^ a[26:24] ^
+a[34:32]``, so the eight words that share a set index within an aligned block
+of 2,048 words fall into eight different slices.
+
+3.3 Crossbars
+-------------
+
+Each ingress port has one VOQ of five entries for each slice. ``ing<p>_ready``
+is a register that is high only while every VOQ of port p has at least three
+free entries, because up to three accepted requests of that port are not yet
+counted when it is computed. The slice arbiter of slice s picks one VOQ head
+each cycle, round-robin over the ports, while the spine holds a credit of the
+slice's input buffer.
+
+Each slice has an acknowledge queue whose head is visible to the spine. The
+acknowledge crossbar picks up to four heads each cycle with a rotating
+priority, takes them, and sends them to the four acknowledge ports through
+the spine select register and the west output register.
+
+Host-memory port 0 serves slices 0 to ``ceil(NUM_SLICES/2) - 1`` (the west
+column) and port 1 the rest. Each port has a round-robin arbiter over the
+memory-request queue heads of its slices. Responses return to the slice that
+the tag names.
+
+4 Slice partition
+=================
+
+4.1 Slice ports
+---------------
+
+``amf_slice`` has no parameters, so every copy is the same hardened block. Its
+ports are listed below. Every output is driven from a register unless the
+table says otherwise. The request word and the acknowledge word are defined in
+section 4.2.
+
+======================  =====  =====  ===================================================
+Port                    Dir    Bits   Use
+======================  =====  =====  ===================================================
+``clk``                 in     1      core clock
+``rst_n``               in     1      synchronized core reset, registered once inside
+``test_mode``           in     1      test enable of the clock gates
+``scan_en``             in     1      scan enable
+``scan_in``             in     4      scan chain inputs
+``scan_out``            out    4      scan chain outputs (0 in RTL, stitched by the flow)
+``req_valid``           in     1      request into the input buffer
+``req_data``            in     131    slice request word
+``req_credit``          out    1      one entry left the input buffer
+``rsp_valid``           in     1      host-memory response for this slice
+``rsp_data``            in     71     entry 5, status 2, old word 64
+``rsp_credit``          out    1      one entry left the response queue
+``put_valid``           in     1      put for this slice, at most one outstanding
+``put_addr``            in     40     word address of the put
+``put_done``            out    1      the put has invalidated and drained
+``gen_switch``          in     1      fence: switch the Bloom generation
+``flush``               in     1      region rewrite: clear valid bits and Bloom summary
+``gen_threshold``       in     10     inserts before a generation switches
+``ack_valid``           out    1      acknowledge queue head valid
+``ack_data``            out    97     epoch 1, acknowledge word 96
+``ack_take``            in     1      the spine takes the head in this cycle
+``mreq_valid``          out    1      memory-request queue head valid
+``mreq_data``           out    111    opcode 2, entry 5, word address 40, mask 64
+``mreq_take``           in     1      the host-memory arbiter takes the head
+======================  =====  =====  ===================================================
+
+The input buffer holds two requests and the response queue four. The spine
+holds one credit for each entry and gets one back for each pulse of
+``req_credit`` or ``rsp_credit``. ``ack_take`` and ``mreq_take`` come from
+combinational arbiters in the spine and reach the slice late in the cycle.
+``gen_switch``, ``flush`` and ``put_valid`` are one-cycle pulses from
+registers of the top.
+
+4.2 Internal words
+------------------
+
+The slice request word carries the ingress request with the fields that the
+spine adds. Fields are listed from the most significant bit.
+
+=======================  ===========================================================
+Word                     Fields, most significant first
+=======================  ===========================================================
+Slice request (131)      status 2 (0 normal, 2 unregistered, 3 error), lane 2, epoch 1,
+                         opcode 2, initiator 4, request tag 16, word address 40,
+                         operand 64
+Slice acknowledge (97)   epoch 1, then the acknowledge word of the interface
+                         specification (96)
+Slice memory request     opcode 2, pending entry 5, word address 40, mask 64
+(111)
+Slice response (71)      pending entry 5, status 2, old word 64
+Pending payload (89)     opcode 2, lane 2, initiator 4, request tag 16, epoch 1,
+                         operand 64, held in two 32x46 register files
+=======================  ===========================================================
+
+The mask of a memory request is the operand for a FOR and ``1 << operand[5:0]``
+for a TAS. The spine adds the slice number to the entry number to form the
+8-bit host-memory tag.
+
+4.3 Pipeline
+------------
+
+The slice takes one operation each cycle into S0. Operations are responses
+(fills), replays of waiting requests, puts and requests. S0 picks the first
+eligible one in the order responses, replays, puts, requests. Fences and
+flushes act on the Bloom summary and the valid bits directly and take no
+pipeline slot.
+
+========  ==================================================================
+Stage     Work
+========  ==================================================================
+S0        arbitration, Bloom lookup in both generations with hash indices
+          computed when the request enters the input buffer, tag and data
+          macros latch their address on a positive result
+S1        tag compare in four ways against the valid flops, way select, test
+          of the operand bits in the selected word
+S2        32-way pending-table address match, hit qualification, allocation,
+          acknowledge or memory request, fill and put writes
+========  ==================================================================
+
+A request is acknowledged locally when it hits and its bits are all set in the
+cached word, whatever the pending table holds. A request that does not
+qualify and matches a pending entry takes an entry as a waiter behind the
+newest entry of its word. It is replayed through S0 after that entry's
+response. Any other request is forwarded and takes an entry. The match,
+qualification and allocation close in one cycle, so the request in the next
+cycle sees each allocation.
+
+4.4 Admission
+-------------
+
+An operation enters S0 only while the free entries of each resource exceed
+the worst-case needs of the operations already in S0 to S2. The needs are
+listed below.
+
+===========================  ===============  ===============  ===========
+Operation                    Pending entry    Memory request   Acknowledge
+===========================  ===============  ===============  ===========
+Request                      1                1                1
+Request marked unregistered  0                0                1
+or error
+Replay                       0                1                1
+Response                     0                0                1
+Put                          0                0                0
+===========================  ===============  ===============  ===========
+
+An operation whose needs are not met does not block a later one in the
+priority order whose needs are, so a replay that waits for a memory-request
+slot never holds back a response. A full pending table stalls new requests
+and always drains.
+
+4.5 Cache and read-to-write window
+----------------------------------
+
+Each set holds four ways of a 32-bit tag (word address bits 39:8) in the tag
+macro. The set index is word address bits 7:0. The 1,024 valid bits and the
+pseudo-LRU state are flip-flops with a synchronous reset. The tag and data
+macros are single-port. A fill reads the tags in S0 and writes tag and data in
+S2. A put reads the tags in S0 and clears a valid bit in S2. No operation reads
+the macros in the two cycles after a fill or put enters S0, so the slot of the
+write carries no read.
+
+A fill writes the response's old word ORed with the request's mask, because
+that is the word in memory after the request. A fill whose entry a put has
+marked, or whose response carries an error status, writes nothing.
+
+4.6 Bloom summary
+-----------------
+
+The summary has two generations of 1,024 bits and two hash functions. A lookup
+is positive when both indices are set in either generation. A fill inserts its
+word into the current generation. When a fence arrives, or the current
+generation has taken ``gen_threshold`` inserts (512 after reset), the older
+generation is cleared and becomes the current one. A word whose lookup is
+negative is treated as a miss, and its response refills it in place.
+
+4.7 Puts
+--------
+
+A put reads the tags, clears the valid bit of a matching way, and marks every
+pending entry of its word so that its response does not fill. ``put_done`` is
+raised once every marked entry has been freed.
+
+5 Memories
+==========
+
+Each slice holds seven macros. Their views are the ASAP7 platform's, with a
+timing view at the typical corner only, so every figure that rests on them is
+an estimate. The project has its own simulation models of the three macros.
+
+=======================  =========================  =====  ==============  =============================
+Macro                    Use                        Count  Size (um)       Pins
+=======================  =========================  =====  ==============  =============================
+``fakeram_256x64``       data, one per way          4      16.72 x 42.0    left edge, M4
+``fakeram_256x128``      tags, four ways of 32 bits 1      16.72 x 84.0    left edge, M4
+``fakeregfile_32x46``    pending payload            2      6.08 x 16.8     left edge, M4
+=======================  =========================  =====  ==============  =============================
+
+6 Test and clock gating
+=======================
+
+Every flip-flop is scanned. Each slice has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top has sixteen chains, and the ``reg_clk`` flip-flops
+form a chain of their own. Clock gates are the ASAP7 integrated clock gate
+behind a wrapper, with the test enable on ``test_mode``. They gate pipeline
+registers, VOQ entries, Bloom and pending-table flip-flops and the register
+file.
