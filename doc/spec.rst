@@ -246,8 +246,9 @@ marked, or whose response carries an error status, writes nothing.
 4.6 Bloom summary
 -----------------
 
-The summary has two generations of 1,024 bits and two hash functions. A lookup
-is positive when both indices are set in either generation. A fill inserts its
+The summary has two generations of 1,024 bits and two hash functions. Each
+hash function indexes its own 512-bit half of a generation. A lookup is
+positive when both indices are set in either generation. A fill inserts its
 word into the current generation. When a fence arrives, or the current
 generation has taken ``gen_threshold`` inserts (512 after reset), the older
 generation is cleared and becomes the current one. A word whose lookup is
@@ -257,8 +258,10 @@ negative is treated as a miss, and its response refills it in place.
 --------
 
 A put reads the tags, clears the valid bit of a matching way, and marks every
-pending entry of its word so that its response does not fill. ``put_done`` is
-raised once every marked entry has been freed.
+forwarded pending entry of its word so that its response does not fill.
+Waiters are not marked, because their memory requests leave after the put's
+write is visible. ``put_done`` is raised once every marked entry has been
+freed.
 
 5 Memories
 ==========

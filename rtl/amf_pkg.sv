@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// amf_pkg.sv : word formats shared by the top and the slice
+// amf_pkg.sv : word formats of the top and the slice
 // ----------------------------------------------------------------------------
 
 package amf_pkg;
@@ -110,5 +110,17 @@ package amf_pkg;
   localparam int SLICE_ACK_W  = $bits(slice_ack_t);
   localparam int SLICE_MREQ_W = $bits(slice_mreq_t);
   localparam int SLICE_RSP_W  = $bits(slice_rsp_t);
+
+  // ---------------------------------------------------------------- slice sizes
+  localparam int SLICE_INPUT_DEPTH = 2;
+  localparam int SLICE_RSP_DEPTH   = 4;
+  localparam int SLICE_ACK_DEPTH   = 8;
+  localparam int SLICE_MREQ_DEPTH  = 4;
+  localparam int PAYLOAD_W         = 89;
+  localparam int SET_W             = 8;
+  localparam int NUM_WAYS          = 4;
+  localparam int CACHE_TAG_W       = ADDR_W - SET_W;
+  localparam int BLOOM_INDEX_W     = 9;
+  localparam int GEN_THRESHOLD_W   = 10;
 
 endpackage
