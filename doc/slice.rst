@@ -11,23 +11,25 @@ three stages, S0 to S2, as laid down in the specification, sections 4.3 to
 This document records the choices that the specification leaves open. The
 units of the slice are listed below.
 
-=====================  ====================================================
-Unit                   Contents
-=====================  ====================================================
-``amf_slice``          boundary registers, put register, queues, wiring
-``amf_slice_input``    input buffer of two requests with their summary
-                       indices
-``amf_slice_select``   S0 arbitration, admission credits, write window
-``amf_slice_pipe``     S0 address selection, S1 and S2 registers, S1 test,
-                       S2 decisions
-``amf_slice_bloom``    two generations of the Bloom summary
-``amf_bloom_hash``     the two summary indices of a word
-``amf_slice_cache``    tag and data macros, valid and pseudo-LRU flip-flops,
-                       tag compare, way choice
-``amf_slice_pending``  pending table, payload register files, allocation,
-                       put completion
-``amf_slice_queue``    queue with a registered head, used five times
-=====================  ====================================================
+========================  ====================================================
+Unit                      Contents
+========================  ====================================================
+``amf_slice``             boundary registers, put register, queues, wiring
+``amf_slice_input``       input buffer of two requests with their summary
+                          indices
+``amf_slice_select``      S0 arbitration, admission credits, write window
+``amf_slice_pipe``        S0 address selection, S1 and S2 registers, S1 test,
+                          S2 decisions
+``amf_slice_bloom``       two generations of the Bloom summary
+``amf_bloom_hash``        the two summary indices of a word
+``amf_slice_cache``       tag and data macros, valid and pseudo-LRU flip-flops,
+                          tag compare, way choice
+``amf_slice_pending``     pending table, payload register files, allocation,
+                          put completion
+``amf_slice_queue``       queue with a registered head, used three times
+``amf_slice_send_queue``  queue with a send register and send credits, used
+                          twice
+========================  ====================================================
 
 2 Pipeline
 ==========
@@ -42,8 +44,9 @@ S1 compares the four tags, selects the hit way, tests the operand bits and
 picks the way that a fill would write. S2 matches the pending table, decides,
 and writes the table, the valid and pseudo-LRU flip-flops, the macros, the
 summary and the queues. A request that reaches the input buffer head at the
-end of cycle 2 is in S0 in cycle 3, S1 in 4 and S2 in 5, and its acknowledge
-is the head of the acknowledge queue in cycle 6.
+end of cycle 2 is in S0 in cycle 3, S1 in 4 and S2 in 5. S2 loads its
+acknowledge straight into the send register when the acknowledge queue is
+empty and a send credit is there, so ``ack_valid`` is high in cycle 6.
 
 2.2 Read-to-write window
 ------------------------
@@ -68,67 +71,127 @@ A replay reads the tags and data without a summary lookup. It follows the
 fill of its word, so the lookup would almost always be positive, and the
 cached word is correct whether or not the summary holds it.
 
-2.4 Late inputs and timing
---------------------------
+2.4 Boundary and timing
+-----------------------
 
-``ack_take`` and ``mreq_take`` reach the slice late in the cycle. They only
-enable the clock gate of the head word, advance the read side of the queue
-and set the head valid flip-flop. The admission credits count them a cycle
-later. The S0 macro address takes the set index of the response head and of
-the replay head from two 8-bit reads of the pending table, so the full 40-bit
-read, which goes to the S1 register only, stays off the macro path.
+``ack_credit`` and ``mreq_credit`` come from registers in the spine and only
+change the send credit counters, so no path runs from them into the queues,
+the admission or S0. ``ack_valid``, ``ack_data``, ``mreq_valid`` and
+``mreq_data`` come straight from the send registers, so no path runs from the
+slice's logic to the spine within a cycle. The S0 macro address takes the set
+index of the response head and of the replay head from two 8-bit reads of the
+pending table, so the full 40-bit read, which goes to the S1 register only,
+stays off the macro path.
 
 3 Admission
 ===========
 
-Three credit counters hold the free slots of a resource less the worst-case
-needs of the operations admitted but not yet through S2. An operation enters
-S0 only while each credit it needs is above zero, and it takes one from each.
-A response or replay that cannot enter does not stop a lower-priority
-operation whose credits are there. The counters are listed below.
+Three admission credit counters hold the free slots of a resource less the
+worst-case needs of the operations admitted but not yet through S2. An
+operation enters S0 only while each credit it needs is above zero, and it
+takes one from each. A response or replay that cannot enter does not stop a
+lower-priority operation whose credits are there. The counters are listed
+below.
 
 ==============  =====  ==================================  ==========================================
 Credit          Reset  Taken at admission by               Returned by
 ==============  =====  ==================================  ==========================================
 Entry           32     a normal request                    a freed entry, or a request answered
                                                            locally
-Memory request  4      a normal request, a replay          ``mreq_take`` a cycle later, or an
-                                                           operation that sent no memory request,
-                                                           a cycle later
-Acknowledge     8      a response, a replay, any request   ``ack_take`` a cycle later, or a request
-                                                           or replay that sent no acknowledge
+Memory request  4      a normal request, a replay          a word that leaves the memory-request
+                                                           queue, or an operation that sent no
+                                                           memory request, a cycle later
+Acknowledge     8      a response, a replay, any request   a word that leaves the acknowledge
+                                                           queue, or a request or replay that sent
+                                                           no acknowledge
 ==============  =====  ==================================  ==========================================
 
-Returns that come a cycle late only make the counters cautious. Each counter
-also feeds a registered flag that tells whether it is above zero after the
-cycle, so S0 reads no adder.
+The memory-request and acknowledge credits start at the depth of their
+queues. The send register behind each queue needs no slot, because it holds a
+word for one cycle only. A word that leaves a queue returns its slot in the
+same cycle, since the send queue decides the leave from flip-flops. The unused
+memory-request slot follows the S2 match and returns a cycle late, which only
+makes that counter cautious. Each counter also feeds a registered flag that
+tells whether it is above zero after the cycle, so S0 reads no adder.
+
+A request answered locally returns its entry and acknowledge slots three
+cycles after its admission and its memory-request slot four cycles after.
+The counters of 32, 4 and 8 therefore let such a request enter S0 in every
+cycle of a hit storm, as long as the spine returns an acknowledge credit in
+every cycle.
 
 4 Queues
 ========
 
-Every queue has a registered head and a ring of entries behind it. Each ring
-entry has its own clock gate. Every push writes the ring, and one that finds
-the ring empty and the head free also loads the head in the same cycle. Lap
-bits on the two pointers tell a full ring from an empty one, so a push moves
-only the write pointer and a load of the head only the read pointer. The
-queues are listed below.
+4.1 Queues with a head
+----------------------
 
-==================  =====  ======  ============================================
-Queue               Depth  Bypass  Entries
-==================  =====  ======  ============================================
-Input buffer        2      yes     slice request and its two summary indices
-Response            4      yes     slice response
-Replay              32     yes     pending entry to replay
-Acknowledge         8      yes     slice acknowledge without the reserved field
-Memory request      4      no      slice memory request
-==================  =====  ======  ============================================
+The input buffer, the response queue and the replay queue each have a
+registered head and a ring of entries behind it. Each ring entry has its own
+clock gate. Every push writes the ring, and one that finds the ring empty and
+the head free also loads the head in the same cycle. Lap bits on the two
+pointers tell a full ring from an empty one, so a push moves only the write
+pointer and a load of the head only the read pointer. The queues are listed
+below.
 
-The memory-request push follows the S2 match, so it goes through the ring and
-reaches the head a cycle later. This adds one cycle to every forwarded
-request. The replay queue holds the whole pending table, because an entry is
-queued at most once while it waits. The heads of the acknowledge and
-memory-request queues are reset, so the outputs hold defined values from reset
-on.
+==================  =====  ==========================================
+Queue               Depth  Entries
+==================  =====  ==========================================
+Input buffer        2      slice request and its two summary indices
+Response            4      slice response
+Replay              32     pending entry to replay
+==================  =====  ==========================================
+
+The depth counts the head as one of the entries. The replay queue holds the
+whole pending table, because an entry is queued at most once while it waits.
+
+4.2 Send queues
+---------------
+
+The acknowledge and memory-request queues send to buffers of three entries
+in the spine. Each is a ring of entries followed by a send register and a
+counter of send credits. A word leaves the ring for the send register only
+while the counter is above zero. The send register holds the word for one
+cycle, so the valid output is high for exactly one cycle for each word sent.
+The counter starts at three, loses one for each word that leaves and gains
+one for each credit pulse. A pulse in the cycle of a leave cancels it. A
+pulse is counted at the end of its cycle and is spent from the next cycle on,
+so the credit input reaches only the counter. The queues are listed below.
+
+==============  =====  ======  =======  ============================================
+Queue           Depth  Bypass  Credits  Entries
+==============  =====  ======  =======  ============================================
+Acknowledge     8      yes     3        slice acknowledge without the reserved field
+Memory request  4      no      3        slice memory request
+==============  =====  ======  =======  ============================================
+
+The depth counts the ring only. Every push writes the ring, and one that finds
+the ring empty and a credit there also loads the send register in the same
+cycle if the queue has the bypass. The acknowledge push comes from S2
+flip-flops, so a local hit is sent at the end of its S2 cycle. The
+memory-request push follows the S2 match, so it goes through the ring and is
+sent a cycle later at the earliest. A miss whose request reaches the input
+buffer at the end of cycle 2 thus has ``mreq_valid`` high in cycle 7.
+
+Three credits let a channel send in every cycle when the spine frees an entry
+in the cycle that the word arrives and returns the credit from a register. A
+word sent at the end of cycle t is in the spine in cycle t+1, and its credit
+is on the port in cycle t+2 and is spent at the end of cycle t+3. The sends at
+the ends of t+1 and t+2 use the other two credits.
+
+The send registers are reset, so the outputs hold defined values from reset
+on. The ports of the two channels are listed below.
+
+===============  ===  ======================  ================================================
+Port             Dir  Driven by               Meaning
+===============  ===  ======================  ================================================
+``ack_valid``    out  send register           an acknowledge is sent in this cycle
+``ack_data``     out  send register           the acknowledge, reserved field zero
+``ack_credit``   in   spine register          one acknowledge buffer entry was freed
+``mreq_valid``   out  send register           a memory request is sent in this cycle
+``mreq_data``    out  send register           the memory request
+``mreq_credit``  in   spine register          one memory-request buffer entry was freed
+===============  ===  ======================  ================================================
 
 5 Bloom summary
 ===============
@@ -254,8 +317,8 @@ synchronous reset or none. Flip-flops without reset hold data whose use is
 qualified by a flip-flop that has one, and no macro word is read before it is
 written. Clock gates are the kit's integrated gate behind ``amf_clock_gate``,
 with the test enable on ``test_mode``. They gate the S1 and S2 data registers,
-the queue heads and ring entries, the put address, the summary groups, the
-cache sets and the pending entries.
+the queue heads, send registers and ring entries, the put address, the summary
+groups, the cache sets and the pending entries.
 
 9 Assertions
 ============
@@ -266,11 +329,14 @@ overflow checks. They are listed below.
 ==========================  ===========================================================
 Assertion                   Checks
 ==========================  ===========================================================
-``queue_overflow``          no push into a queue whose ring is full and whose head stays
+``queue_overflow``          no push into a full ring whose front entry stays
 ``queue_underflow``         no take of an empty head
-``entry_credit_range``      the entry credit stays within 0 to 32
-``mreq_credit_range``       the memory-request credit stays within 0 to 4
-``ack_credit_range``        the acknowledge credit stays within 0 to 8
+``send_credit_overflow``    no credit pulse while a send credit counter is full and no
+                            word leaves
+``send_credit_underflow``   no word leaves while its send credit counter is zero
+``entry_credit_range``      the entry admission credit stays within 0 to 32
+``mreq_credit_range``       the memory-request admission credit stays within 0 to 4
+``ack_credit_range``        the acknowledge admission credit stays within 0 to 8
 ``pending_overflow``        no allocation without a free entry ready
 ``pending_underflow``       no response or replay acts on a free entry
 ``pending_one_tail``        at most one entry of a word is its tail

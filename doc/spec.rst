@@ -136,20 +136,23 @@ Port                    Dir    Bits   Use
 ``gen_switch``          in     1      fence: switch the Bloom generation
 ``flush``               in     1      region rewrite: clear valid bits and Bloom summary
 ``gen_threshold``       in     10     inserts before a generation switches
-``ack_valid``           out    1      acknowledge queue head valid
+``ack_valid``           out    1      an acknowledge is sent in this cycle
 ``ack_data``            out    97     epoch 1, acknowledge word 96
-``ack_take``            in     1      the spine takes the head in this cycle
-``mreq_valid``          out    1      memory-request queue head valid
+``ack_credit``          in     1      the spine freed one acknowledge buffer entry
+``mreq_valid``          out    1      a memory request is sent in this cycle
 ``mreq_data``           out    111    opcode 2, entry 5, word address 40, mask 64
-``mreq_take``           in     1      the host-memory arbiter takes the head
+``mreq_credit``         in     1      the spine freed one memory-request buffer entry
 ======================  =====  =====  ===================================================
 
-The input buffer holds two requests and the response queue four. The spine
-holds one credit for each entry and gets one back for each pulse of
-``req_credit`` or ``rsp_credit``. ``ack_take`` and ``mreq_take`` come from
-combinational arbiters in the spine and reach the slice late in the cycle.
-``gen_switch``, ``flush`` and ``put_valid`` are one-cycle pulses from
-registers of the top.
+Every channel between the spine and a slice is credit based, so no
+combinational path runs from a slice through the spine and back. The input
+buffer holds two requests and the response queue four. The spine holds one
+credit for each entry and gets one back for each pulse of ``req_credit`` or
+``rsp_credit``. In the other direction the spine has a buffer of three
+acknowledges and one of three memory requests for each slice. The slice holds
+their credits, sends only with a credit, and gets one back for each pulse of
+``ack_credit`` or ``mreq_credit``. ``gen_switch``, ``flush`` and ``put_valid``
+are one-cycle pulses from registers of the top.
 
 4.2 Internal words
 ------------------

@@ -123,4 +123,8 @@ package amf_pkg;
   localparam int BLOOM_INDEX_W     = 9;
   localparam int GEN_THRESHOLD_W   = 10;
 
+  // ---------------------------------------------------------------- spine buffers of a slice
+  localparam int ACK_CREDITS  = 3;
+  localparam int MREQ_CREDITS = 3;
+
 endpackage

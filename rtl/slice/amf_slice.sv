@@ -25,10 +25,10 @@ module amf_slice
   input  logic [GEN_THRESHOLD_W-1:0] gen_threshold,
   output logic                       ack_valid,
   output logic [SLICE_ACK_W-1:0]     ack_data,
-  input  logic                       ack_take,
+  input  logic                       ack_credit,
   output logic                       mreq_valid,
   output logic [SLICE_MREQ_W-1:0]    mreq_data,
-  input  logic                       mreq_take
+  input  logic                       mreq_credit
 );
 
   localparam int ACK_STORE_W = SLICE_ACK_W - 8;
@@ -128,10 +128,12 @@ module amf_slice
 
   logic                     ack_push;
   slice_ack_t               ack_word;
-  slice_ack_t               ack_head;
+  logic                     ack_leave;
+  slice_ack_t               ack_sent;
   logic [ACK_STORE_W-1:0]   ack_stored;
   logic                     mreq_push;
   slice_mreq_t              mreq_word;
+  logic                     mreq_leave;
   logic                     entry_unused;
   logic                     mreq_unused;
   logic                     ack_unused;
@@ -213,8 +215,8 @@ module amf_slice
     .put_ready      (put_pending_q),
     .request_ready  (request_valid),
     .request_marked (request.status != 2'd0),
-    .ack_take       (ack_take),
-    .mreq_take      (mreq_take),
+    .ack_leave      (ack_leave),
+    .mreq_leave     (mreq_leave),
     .entry_freed    (retire),
     .entry_unused   (entry_unused),
     .mreq_unused    (mreq_unused),
@@ -353,10 +355,10 @@ module amf_slice
 
   // ------------------------------------------------ acknowledge queue
   // The reserved field is always zero and is not stored.
-  amf_slice_queue #(
-    .WIDTH      (ACK_STORE_W),
-    .DEPTH      (SLICE_ACK_DEPTH),
-    .CLEAR_HEAD (1'b1)
+  amf_slice_send_queue #(
+    .WIDTH   (ACK_STORE_W),
+    .DEPTH   (SLICE_ACK_DEPTH),
+    .CREDITS (ACK_CREDITS)
   ) u_acks (
     .clk         (clk),
     .reset       (reset),
@@ -364,32 +366,34 @@ module amf_slice
     .push        (ack_push),
     .push_data   ({ack_word.epoch, ack_word.ack.status, ack_word.ack.lane, ack_word.ack.initiator,
                    ack_word.ack.tag, ack_word.ack.old_value}),
-    .take        (ack_take),
-    .head_valid  (ack_valid),
-    .head_data   (ack_stored)
+    .credit      (ack_credit),
+    .leave       (ack_leave),
+    .send_valid  (ack_valid),
+    .send_data   (ack_stored)
   );
 
-  assign {ack_head.epoch, ack_head.ack.status, ack_head.ack.lane, ack_head.ack.initiator,
-          ack_head.ack.tag, ack_head.ack.old_value} = ack_stored;
-  assign ack_head.ack.reserved = '0;
-  assign ack_data              = ack_head;
+  assign {ack_sent.epoch, ack_sent.ack.status, ack_sent.ack.lane, ack_sent.ack.initiator,
+          ack_sent.ack.tag, ack_sent.ack.old_value} = ack_stored;
+  assign ack_sent.ack.reserved = '0;
+  assign ack_data              = ack_sent;
 
   // ------------------------------------------------ memory-request queue
   // The push comes after the S2 match, so it goes through the ring.
-  amf_slice_queue #(
-    .WIDTH      (SLICE_MREQ_W),
-    .DEPTH      (SLICE_MREQ_DEPTH),
-    .BYPASS     (1'b0),
-    .CLEAR_HEAD (1'b1)
+  amf_slice_send_queue #(
+    .WIDTH   (SLICE_MREQ_W),
+    .DEPTH   (SLICE_MREQ_DEPTH),
+    .CREDITS (MREQ_CREDITS),
+    .BYPASS  (1'b0)
   ) u_mreqs (
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_mode),
     .push        (mreq_push),
     .push_data   (mreq_word),
-    .take        (mreq_take),
-    .head_valid  (mreq_valid),
-    .head_data   (mreq_data)
+    .credit      (mreq_credit),
+    .leave       (mreq_leave),
+    .send_valid  (mreq_valid),
+    .send_data   (mreq_data)
   );
 
   // ------------------------------------------------ checks

@@ -3,10 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module amf_slice_queue #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH      = 4,
-  parameter bit BYPASS     = 1'b1,
-  parameter bit CLEAR_HEAD = 1'b0
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -48,16 +46,8 @@ module amf_slice_queue #(
   assign body_full  = same_point && write_lap_q != read_lap_q;
   assign head_free  = !head_valid_q || take;
   assign head_load  = head_free && fill_ready;
-
-  // Without the bypass a push reaches the head a cycle later, through the
-  // ring, and the late push touches only the write side.
-  if (BYPASS) begin : gen_bypass
-    assign fill_ready = push || !body_empty;
-    assign fill_value = body_empty ? push_data : body_front;
-  end else begin : gen_ring_only
-    assign fill_ready = !body_empty;
-    assign fill_value = body_front;
-  end
+  assign fill_ready = push || !body_empty;
+  assign fill_value = body_empty ? push_data : body_front;
 
   // ------------------------------------------------ head
   // The take arrives late in the cycle, so it reaches the head word only
@@ -72,23 +62,13 @@ module amf_slice_queue #(
 
   amf_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (reset || head_load),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
-  if (CLEAR_HEAD) begin : gen_clear_head
-    always_ff @(posedge head_clk) begin
-      if (reset) begin
-        head_q <= '0;
-      end else begin
-        head_q <= fill_value;
-      end
-    end
-  end else begin : gen_plain_head
-    always_ff @(posedge head_clk) begin
-      head_q <= fill_value;
-    end
+  always_ff @(posedge head_clk) begin
+    head_q <= fill_value;
   end
 
   assign head_valid = head_valid_q;

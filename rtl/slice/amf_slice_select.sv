@@ -14,8 +14,8 @@ module amf_slice_select
   input  logic request_ready,
   input  logic request_marked,
   // resources returned
-  input  logic ack_take,
-  input  logic mreq_take,
+  input  logic ack_leave,
+  input  logic mreq_leave,
   input  logic entry_freed,
   input  logic entry_unused,
   input  logic mreq_unused,
@@ -31,9 +31,9 @@ module amf_slice_select
   localparam int MREQ_CREDIT_W  = $clog2(SLICE_MREQ_DEPTH + 1);
   localparam int ACK_CREDIT_W   = $clog2(SLICE_ACK_DEPTH + 1);
 
-  localparam logic [ENTRY_CREDIT_W-1:0] ENTRY_CREDITS = ENTRY_CREDIT_W'(NUM_ENTRIES);
-  localparam logic [MREQ_CREDIT_W-1:0]  MREQ_CREDITS  = MREQ_CREDIT_W'(SLICE_MREQ_DEPTH);
-  localparam logic [ACK_CREDIT_W-1:0]   ACK_CREDITS   = ACK_CREDIT_W'(SLICE_ACK_DEPTH);
+  localparam logic [ENTRY_CREDIT_W-1:0] ENTRY_SLOTS = ENTRY_CREDIT_W'(NUM_ENTRIES);
+  localparam logic [MREQ_CREDIT_W-1:0]  MREQ_SLOTS  = MREQ_CREDIT_W'(SLICE_MREQ_DEPTH);
+  localparam logic [ACK_CREDIT_W-1:0]   ACK_SLOTS   = ACK_CREDIT_W'(SLICE_ACK_DEPTH);
 
   logic [ENTRY_CREDIT_W-1:0] entry_credit_q;
   logic [MREQ_CREDIT_W-1:0]  mreq_credit_q;
@@ -41,8 +41,6 @@ module amf_slice_select
   logic                      entry_ok_q;
   logic                      mreq_ok_q;
   logic                      ack_ok_q;
-  logic                      ack_take_q;
-  logic                      mreq_take_q;
   logic                      mreq_unused_q;
   logic                      window_first_q;
   logic                      window_q;
@@ -85,16 +83,12 @@ module amf_slice_select
   end
 
   // ------------------------------------------------ returns
-  // Takes come late from the spine, and the unused memory-request slot comes
-  // after the S2 match, so these return their slot a cycle later.
+  // The unused memory-request slot comes after the S2 match, so it returns
+  // its slot a cycle later.
   always_ff @(posedge clk) begin
     if (reset) begin
-      ack_take_q    <= 1'b0;
-      mreq_take_q   <= 1'b0;
       mreq_unused_q <= 1'b0;
     end else begin
-      ack_take_q    <= ack_take;
-      mreq_take_q   <= mreq_take;
       mreq_unused_q <= mreq_unused;
     end
   end
@@ -106,14 +100,14 @@ module amf_slice_select
 
   // one bit wider, so that a wrap shows in the checks
   assign entry_credit_next = {1'b0, entry_credit_q} + entry_freed + entry_unused - entry_down;
-  assign mreq_credit_next  = {1'b0, mreq_credit_q} + mreq_take_q + mreq_unused_q - mreq_down;
-  assign ack_credit_next   = {1'b0, ack_credit_q} + ack_take_q + ack_unused - ack_down;
+  assign mreq_credit_next  = {1'b0, mreq_credit_q} + mreq_leave + mreq_unused_q - mreq_down;
+  assign ack_credit_next   = {1'b0, ack_credit_q} + ack_leave + ack_unused - ack_down;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_credit_q <= ENTRY_CREDITS;
-      mreq_credit_q  <= MREQ_CREDITS;
-      ack_credit_q   <= ACK_CREDITS;
+      entry_credit_q <= ENTRY_SLOTS;
+      mreq_credit_q  <= MREQ_SLOTS;
+      ack_credit_q   <= ACK_SLOTS;
       entry_ok_q     <= 1'b1;
       mreq_ok_q      <= 1'b1;
       ack_ok_q       <= 1'b1;
@@ -129,12 +123,12 @@ module amf_slice_select
 
   // ------------------------------------------------ checks
   entry_credit_range : assert property (@(posedge clk) disable iff (reset)
-    entry_credit_next <= {1'b0, ENTRY_CREDITS});
+    entry_credit_next <= {1'b0, ENTRY_SLOTS});
 
   mreq_credit_range : assert property (@(posedge clk) disable iff (reset)
-    mreq_credit_next <= {1'b0, MREQ_CREDITS});
+    mreq_credit_next <= {1'b0, MREQ_SLOTS});
 
   ack_credit_range : assert property (@(posedge clk) disable iff (reset)
-    ack_credit_next <= {1'b0, ACK_CREDITS});
+    ack_credit_next <= {1'b0, ACK_SLOTS});
 
 endmodule
