@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# eqcheck.mk : equivalence of each synthesized netlist and the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so each job runs in the resolved build folder with its inputs in
+# in/ below it.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+
+REFERENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REFERENCE_LIBS    := $(foreach vt,LVT SLVT, \
+                       $(REFERENCE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(REFERENCE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(REFERENCE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(REFERENCE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                       $(REFERENCE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                     $(foreach memory,fakeram_256x64 fakeram_256x128 fakeregfile_32x46, \
+                       $(REFERENCE_LIB_DIR)/$(memory).lib)
+
+.PHONY: eqcheck eqcheck-slice eqcheck-top
+
+eqcheck: eqcheck-slice eqcheck-top
+
+eqcheck-slice: $(BUILD)/eqcheck/amf_slice/report.json
+
+eqcheck-top: $(BUILD)/eqcheck/amf_top/report.json
+
+# A failed job shows its verdict and the reference's x and open values,
+# under which golden_x: dont_care may be what the RTL means.
+eqcheck_failed = tail -3 run.log; grep -E '^(x|z|undriven|full_case|parallel_case)\b' in/reference.findings; rm -f report.json; exit 1
+
+# ------------------------------------------------ one job a level
+# Arguments: level, RTL sources, further options of the reference. The top's
+# reference always holds the slice as a black box, whatever synthesis read.
+define eqcheck_level
+$(BUILD)/eqcheck/$(1)/report.json: $(BUILD)/$(1)/synth/$(1).v tools/eqcheck/$(1).yaml $(2)
+	rm -rf $$(EQCHECK_DIR)/$(1)
+	mkdir -p $$(EQCHECK_DIR)/$(1)/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(REFERENCE_LIBS)) $(3) \
+	  --findings $$(EQCHECK_DIR)/$(1)/in/reference.findings \
+	  -o $$(EQCHECK_DIR)/$(1)/in/reference.v $(2)
+	cp -al $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/stages $$(EQCHECK_DIR)/$(1)/in/
+	sed 's#[$$$$]FLOW_HOME#$(FLOW_HOME)#g' tools/eqcheck/$(1).yaml > $$(EQCHECK_DIR)/$(1)/job.yaml
+	cd $$(EQCHECK_DIR)/$(1) && eqcheck --config job.yaml > run.log 2>&1 || { $$(eqcheck_failed); }
+	tail -1 $$(EQCHECK_DIR)/$(1)/run.log
+endef
+
+$(eval $(call eqcheck_level,amf_slice,$(SLICE_SOURCES),))
+$(eval $(call eqcheck_level,amf_top,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
