@@ -1,0 +1,213 @@
+=====================
+Top-level floorplan
+=====================
+
+1 Arrangement
+=============
+
+``amf_top`` places its eight ``amf_slice`` partitions in two columns of four
+beside a central spine. The west column holds slices 0 to 3 as built, with
+their pins on the east edge, and the east column holds slices 4 to 7 mirrored
+about the vertical axis, so that the pins of every slice face the spine.
+Slices 0 and 4 stand at the south end. Host-memory port 0 serves the west
+column and port 1 the east column.
+
+The regions of the die are listed below from west to east.
+
+==================  ===========  =================================================
+Region              Width (um)   Contents
+==================  ===========  =================================================
+West strip          10           ingress capture registers, ``ing<p>_ready``
+                                 registers, acknowledge output registers
+Halo                2            no rows, wires only
+West column         slice        slices 0 to 3, plain channels between them
+Spine               about 70     steering, queues, crossbars, put/fence port at
+                                 the north end, register port, test ports and
+                                 clock entry at the south end
+East column         slice        slices 4 to 7, mirrored
+Halo                2            no rows, wires only
+East strip          10           host-memory request and response registers
+==================  ===========  =================================================
+
+Rows stand only in the strips and the spine. The halos, the channels and the
+end margins beside the columns carry wires alone, so the wires between a
+strip and the spine cross a column only through its three channels and the
+margins above and below it.
+
+2 Outline
+=========
+
+The outline is derived from the slice outline, the strips, the spine and the
+channels, and is recomputed whenever the slice's abstract changes. It is the
+smallest 2:3 rectangle, taller than wide, that holds both of the following.
+
+* Across, a core margin, a strip, a halo and a slice on each side of the
+  spine, with the spine at its least width of 60 um.
+* Up, a core margin and an end margin of 12 um at each end, four slices and
+  three channels of at most 12 um.
+
+With ``w`` and ``h`` the slice outline, these give
+
+* column width ``c = 1.08 + 10 + 2 + w``
+* slice pitch ``p`` = ``h + 12`` rounded down to 0.192 um, the grid common to
+  the M4 and M6 tracks, on which the slices stand so that their pins meet the
+  top's tracks
+* least width ``W0 = 2c + 60``
+* least height ``H0 = 2 (1.08 + 12) + 3p + h``
+* die width ``W`` = the larger of ``W0`` and ``H0 / 1.5``, rounded up to
+  0.54 um (ten sites), and die height ``H = 1.5 W``, which falls on the row
+  grid
+
+The spine takes what the aspect adds to the width, and the end margins what
+it adds to the height. With the slices of the plan and of the present
+abstract the figures are these.
+
+===========================  ==================  ==================
+Figure                       Planned slice       Present abstract
+===========================  ==================  ==================
+Slice outline (um)           125 x 114           124.2 x 113.67
+Column width ``c`` (um)      138.08              137.28
+Slice pitch ``p`` (um)       125.952             125.568
+Channel (um)                 11.952              11.898
+Least width ``W0`` (um)      336.16              334.56
+Least height ``H0`` (um)     518.016             516.534
+Die (um)                     345.6 x 518.4       344.52 x 516.78
+Spine (um)                   69.44               69.96
+End margins (um)             12.17 and 12.22     11.98 and 12.27
+===========================  ==================  ==================
+
+Both are bound by the height, so the spine is wider than its least width of
+60 um. The end margins round to the slice grid and may fall a few tens of
+nanometres under 12 um.
+
+3 Pins and crossings
+====================
+
+Each column has five crossings for the wires between a strip and the spine,
+the south margin, the three channels and the north margin. The pins of the
+west and east edges stand in windows centred on these crossings, in lane
+order within each window, on M4 and M6 alternately at a step of 0.096 um.
+
+===========  ===============  ==========================================
+Edge         Crossing         Ports
+===========  ===============  ==========================================
+West         south margin     ``ack0_*``, ``ack1_*``
+West         channel 1        ``ing0_*``
+West         channel 2        ``ing1_*``, ``ing2_*``
+West         channel 3        ``ing3_*``
+West         north margin     ``ack2_*``, ``ack3_*``
+East         channel 1        ``hm0_req_*``
+East         channel 2        ``hm0_rsp_*``, ``hm1_rsp_*``
+East         channel 3        ``hm1_req_*``
+===========  ===============  ==========================================
+
+The ingress lanes take the channels, nearest the middle of the spine, because
+their requests are steered within the next cycle to the queues of every
+slice along the whole spine. The acknowledge ports take the end margins,
+because their last hop from the spine's select registers to the output
+registers has a whole cycle. Channel 2 carries 260 ingress wires, about a
+third of its horizontal tracks on M2, M4 and M6.
+
+The put/fence port stands on the north edge and the register port, test
+ports, clocks and resets on the south edge, all on M5 and centred on the
+spine. The clocks and resets sit in the middle of the south edge, the
+register port west of them and the test ports east of them. Each port's edge
+follows the interface specification, section 2.
+
+The top routes signals on M2 to M7, with M7 vertical and M6 horizontal, and
+clocks on M4 to M7. M8 and M9 carry power only.
+
+4 Strips and spine
+==================
+
+The registers at a window's ports stand in the outer 6 um of the strip
+beside the window, each in the row of its pin. They are found from the
+netlist as the first registers behind an input, through at most two gates,
+the last registers before an output, and the clock gates that drive them. The floorplan places
+and holds them rather than fencing them, because the layout tool puts every
+buffer that it adds to a net into the region of the net's driver. Fenced
+capture registers therefore kept the buffer trees of their crossing nets in
+the strip, and free ones slid into the spine, away from their pins. Each
+register's slot is as wide as its scan twin, which takes its place when the
+scan flip-flops are swapped in.
+
+Soft blockages cover both strips, so that the global placer keeps spine logic
+out of them, while the inner 4 um stays open to the buffers and clock cells
+that later steps add beside the registers.
+
+The region table is held in a region of the spine centred on channel 2. It
+is read in every cycle by the steering logic of all four lanes, and left at
+the south end with the register port it drew the region checks there, so the
+steering paths ran down the spine and back.
+
+5 Power grid
+============
+
+5.1 Bump map
+------------
+
+Supply enters only from a bump array at a pitch of 50 um in both directions,
+with the first bump centre 25 um from the die's lower-left corner. Whole
+bump columns alternate between the nets, VDD first, so that each M9 strap
+under a column carries a single net. A bump is taken as a 16 um pad, and a
+column or row is kept only where its pad lies inside the die.
+
+==========  =========================  ==============  =======
+Net         Column centres x (um)      Rows y (um)     Bumps
+==========  =========================  ==============  =======
+VDD         25, 125, 225, 325          25 to 475       40
+VSS         75, 175, 275               25 to 475       30
+==========  =========================  ==============  =======
+
+The power stage writes the bump centres to ``reports/bumps.csv`` in the build
+folder of the top, one row for each bump, for use as the supply sources of
+the drop analysis.
+
+5.2 Grid
+--------
+
+The grid is listed below. Offsets are those of the first strap's centre line
+from the die's lower-left corner.
+
+=====  ==========  ===========  ===========  ==========  =========================
+Layer  Direction   Width (um)   Pitch (um)   Offset      Use
+=====  ==========  ===========  ===========  ==========  =========================
+M1     horizontal  0.018        rows         rows        rails of the strips and
+                                                         the spine
+M2     horizontal  0.018        rows         rows        rails over the M1 rails
+M7     vertical    0.544        10.24        2.08        straps over the whole
+                                                         core, VDD and VSS 5.12 apart
+M8     horizontal  1.6          10.0         3.08        straps across the core,
+                                                         VDD and VSS 5.0 apart
+M9     vertical    1.6          4.0          19.0        four straps under each
+                                                         bump column, at -6, -2,
+                                                         +2 and +6 um of its centre
+=====  ==========  ===========  ===========  ==========  =========================
+
+The vias are listed below.
+
+============  ===============  =============================================
+Layers        Cut pitch (um)   Where
+============  ===============  =============================================
+M1 to M2      default          along the rails
+M2 to M7      0.078            stacked, where an M7 strap crosses a rail of
+                               its net in the strips and the spine
+M6 to M7      0.078            where an M7 strap crosses a slice's M6 supply
+                               pin of its net
+M7 to M8      default          at every crossing of straps of one net
+M8 to M9      0.114            at every crossing of straps of one net
+============  ===============  =============================================
+
+The V6 cuts take a pitch of 0.078 um because the design rules want 45 nm
+between them, and the default via arrays leave 34 nm. The V8 cuts take
+0.114 um so that the via arrays meet the wide-metal rules of M8 and M9. The
+rails reach M7 through stacked vias, so that M3 to M6 carry no straps in the
+spine and keep their tracks for the crossbars.
+
+The M9 straps are the supply pins of the top. The platform gives M8 and M9 no
+resistance, so the grid sets 8.4e-3 and 8.9e-3 per um on them, the values of
+the extraction rules, for the drop analysis.
+
+The power stage checks that all shapes of VDD and VSS are connected, and the
+check is repeated on the placed layout, where every cell must reach its
+rails. The static drop is analysed later.

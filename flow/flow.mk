@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# flow.mk : layout stages of the slice and the top
+# ----------------------------------------------------------------------------
+
+# PNR runs one stage script in the layout tool; the tools' make fragment
+# sets it. Pictures are drawn by OpenROAD from the saved DEF.
+BUILD   ?= build
+STAMP   ?= scripts/stamp.sh
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/image.tcl
+
+amf_slice_SDC ?= constraints/amf_slice.func.sdc
+amf_top_SDC   ?= constraints/amf_top.func.sdc
+
+FLOW_OPEN := flow/common/libraries.tcl flow/common/timing.tcl flow/common/reports.tcl \
+             flow/common/open_stage.tcl
+
+FORCE:
+.PHONY: FORCE
+
+# ------------------------------------------------------------------ stage runner
+# $(1) level, $(2) design, $(3) log name, $(4) script, $(5) more environment
+define run_stage
+	@mkdir -p $(BUILD)/$(2)/logs
+	@echo "layout: $(2) $(3)"
+	@test -n "$(PNR)" || { echo "layout: PNR is not set, the tools' make fragment is missing" >&2; exit 1; }
+	@SETTINGS=flow/$(1)/settings.tcl BUILD_DIR=$(abspath $(BUILD))/$(2) \
+	  SDC_FILE=$(abspath $($(2)_SDC)) $(5) \
+	  $(PNR) $(4) > $(BUILD)/$(2)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(2)/logs/$(3).log; echo "layout: $(2) $(3) failed" >&2; exit 1; }
+endef
+
+# ------------------------------------------------------------------ one stage
+# $(1) level, $(2) design, $(3) stage, $(4) script, $(5) input database
+define layout_stage
+$(BUILD)/$(2)/stamps/$(3): FORCE $(BUILD)/$(2)/db/$(5).odb
+	@$$(STAMP) $$@ flow/$(1)/settings.tcl $(4) $(FLOW_OPEN) $($(2)_SDC) \
+	  $(BUILD)/$(2)/db/$(5).odb
+
+$(BUILD)/$(2)/db/$(3).odb: $(BUILD)/$(2)/stamps/$(3)
+	$$(call run_stage,$(1),$(2),$(3),$(4))
+endef
+
+# ------------------------------------------------------------------ one level
+# $(1) level, $(2) design, $(3) inputs of the floorplan beyond the netlist
+define layout_level
+$(1)_FLOORPLAN_SCRIPTS := $(filter-out flow/$(1)/pdn.tcl,$(wildcard flow/$(1)/*.tcl))
+
+$(BUILD)/$(2)/stamps/floorplan: FORCE $(BUILD)/$(2)/synth/$(2).v $(3)
+	@$$(STAMP) $$@ $$($(1)_FLOORPLAN_SCRIPTS) $(FLOW_OPEN) $($(2)_SDC) \
+	  $(BUILD)/$(2)/synth/$(2).v $(3)
+
+$(BUILD)/$(2)/db/floorplan.odb: $(BUILD)/$(2)/stamps/floorplan
+	$$(call run_stage,$(1),$(2),floorplan,flow/$(1)/floorplan.tcl)
+
+$(call layout_stage,$(1),$(2),pdn,flow/$(1)/pdn.tcl,floorplan)
+$(call layout_stage,$(1),$(2),scan,flow/common/scan_swap.tcl,pdn)
+$(call layout_stage,$(1),$(2),global_place,flow/common/global_place.tcl,scan)
+$(call layout_stage,$(1),$(2),place,flow/common/detail_place.tcl,global_place)
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-place $(1)-check $(1)-images
+$(1)-floorplan:    $(BUILD)/$(2)/db/floorplan.odb
+$(1)-pdn:          $(BUILD)/$(2)/db/pdn.odb
+$(1)-scan:         $(BUILD)/$(2)/db/scan.odb
+$(1)-global-place: $(BUILD)/$(2)/db/global_place.odb
+$(1)-place:        $(BUILD)/$(2)/db/place.odb
+
+# Floorplan and scan rules on the placed layout.
+$(1)-check: $(BUILD)/$(2)/db/place.odb
+	$$(call run_stage,$(1),$(2),check_floorplan,scripts/check_floorplan.tcl,CHECK_DEF=$(BUILD)/$(2)/db/place.def)
+	@grep -E '^(PASS|FAIL|N/A) |passed' $(BUILD)/$(2)/logs/check_floorplan.log
+
+$(1)-images: $(BUILD)/$(2)/db/place.odb
+	@mkdir -p $(BUILD)/$(2)/images
+	SETTINGS=flow/$(1)/settings.tcl IMAGE_DEF=$(BUILD)/$(2)/db/floorplan.def \
+	  IMAGE_FILE=$(BUILD)/$(2)/images/floorplan.png $(PICTURE) > $(BUILD)/$(2)/logs/image_floorplan.log 2>&1
+	SETTINGS=flow/$(1)/settings.tcl IMAGE_DEF=$(BUILD)/$(2)/db/pdn.def \
+	  IMAGE_FILE=$(BUILD)/$(2)/images/pdn.png $(PICTURE) > $(BUILD)/$(2)/logs/image_pdn.log 2>&1
+	SETTINGS=flow/$(1)/settings.tcl IMAGE_DEF=$(BUILD)/$(2)/db/place.def IMAGE_HIDE="Nets/Power Nets/Ground" \
+	  IMAGE_FILE=$(BUILD)/$(2)/images/place.png $(PICTURE) > $(BUILD)/$(2)/logs/image_place.log 2>&1
+endef
+
+# ------------------------------------------------------------------ levels
+SLICE_ABSTRACT := $(BUILD)/amf_slice/abstract
+SLICE_VIEWS    := $(SLICE_ABSTRACT)/amf_slice.lef $(SLICE_ABSTRACT)/amf_slice_SS.lib \
+                  $(SLICE_ABSTRACT)/amf_slice_TT.lib $(SLICE_ABSTRACT)/amf_slice_FF.lib
+
+$(eval $(call layout_level,slice,amf_slice,))
+$(eval $(call layout_level,top,amf_top,$(SLICE_VIEWS)))
+
+.PHONY: place
+place: slice-place top-place
+
+# ------------------------------------------------------------------ slice abstract
+# One session for each corner: with several corners loaded, the fast view
+# would take the slow clock-to-output times.
+$(BUILD)/amf_slice/stamps/abstract: FORCE $(BUILD)/amf_slice/db/place.odb
+	@$(STAMP) $@ flow/slice/settings.tcl flow/common/abstract.tcl flow/common/libraries.tcl \
+	  flow/common/timing.tcl $(amf_slice_SDC) $(BUILD)/amf_slice/db/place.odb
+
+$(SLICE_ABSTRACT)/amf_slice_SS.lib $(SLICE_ABSTRACT)/amf_slice.lef &: $(BUILD)/amf_slice/stamps/abstract
+	$(call run_stage,slice,amf_slice,abstract_slow,flow/common/abstract.tcl,CORNER=slow)
+
+$(SLICE_ABSTRACT)/amf_slice_TT.lib: $(BUILD)/amf_slice/stamps/abstract
+	$(call run_stage,slice,amf_slice,abstract_typical,flow/common/abstract.tcl,CORNER=typical)
+
+$(SLICE_ABSTRACT)/amf_slice_FF.lib: $(BUILD)/amf_slice/stamps/abstract
+	$(call run_stage,slice,amf_slice,abstract_fast,flow/common/abstract.tcl,CORNER=fast)
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEWS)
+
+# ------------------------------------------------------------------ bad cases of the check
+# Each case must make the floorplan check fail on the rule that it names.
+CHECK_CASES := tests/cases/check_floorplan_m7_settings.tcl:signal_layers \
+               tests/cases/check_floorplan_unmirrored.sed:macro_orientation
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(BUILD)/amf_slice/db/place.odb
+	@mkdir -p $(BUILD)/amf_slice/check
+	@for entry in $(CHECK_CASES); do \
+	  case_file=$${entry%%:*}; rule=$${entry##*:}; \
+	  settings=flow/slice/settings.tcl; layout=$(BUILD)/amf_slice/db/place.def; \
+	  case $$case_file in \
+	    *.tcl) settings=$$case_file ;; \
+	    *.sed) layout=$(BUILD)/amf_slice/check/$$(basename $$case_file .sed).def; \
+	           sed -f $$case_file $(BUILD)/amf_slice/db/place.def > $$layout ;; \
+	  esac; \
+	  log=$(BUILD)/amf_slice/check/$$(basename $$case_file).log; \
+	  if SETTINGS=$$settings BUILD_DIR=$(abspath $(BUILD))/amf_slice CHECK_DEF=$$layout \
+	       SDC_FILE=$(abspath $(amf_slice_SDC)) \
+	       $(PNR) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check-floorplan-bad: $$case_file passed the check" >&2; exit 1; \
+	  fi; \
+	  grep -E "^FAIL  $$rule:" $$log || { echo "check-floorplan-bad: $$case_file did not fail on $$rule" >&2; exit 1; }; \
+	  echo "check-floorplan-bad: $$case_file fails on $$rule as it must"; \
+	done
