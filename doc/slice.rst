@@ -74,11 +74,12 @@ cached word is correct whether or not the summary holds it.
 2.4 Boundary and timing
 -----------------------
 
-``ack_credit`` and ``mreq_credit`` come from registers in the spine and only
-change the send credit counters, so no path runs from them into the queues,
-the admission or S0. ``ack_valid``, ``ack_data``, ``mreq_valid`` and
-``mreq_data`` come straight from the send registers, so no path runs from the
-slice's logic to the spine within a cycle. The S0 macro address takes the set
+``ack_credit`` and ``mreq_credit`` come from registers in the spine. They
+change only the send credit counters and the acknowledge counters of put
+completion, so no path runs from them into the queues, the admission or S0.
+``ack_valid``, ``ack_data``, ``mreq_valid`` and ``mreq_data`` come straight
+from the send registers, so no path runs from the slice's logic to the spine
+within a cycle. The S0 macro address takes the set
 index of the response head and of the replay head from two 8-bit reads of the
 pending table, so the full 40-bit read, which goes to the S1 register only,
 stays off the macro path.
@@ -305,9 +306,40 @@ request needs one.
 The put register holds one put until S0 takes it. In S2 the put clears the
 valid bit of its word and marks every forwarded entry of its word. Waiting
 entries are not marked, because their memory requests leave after the put's
-write is visible to host memory. ``put_done`` is raised for one cycle once no
-entry is marked. That is two cycles after the S2 cycle that frees the last
-marked entry, or two cycles after the put's own S2 if it marked none.
+write is visible to host memory.
+
+Once no entry is marked, the put also waits for every acknowledge that the
+slice holds, so that its completion cannot overtake the acknowledge of a
+request that it covers. The registers of put completion are listed below.
+
+=================  ====  ==========================================================
+Register           Bits  Meaning
+=================  ====  ==========================================================
+``put_waiting_q``  1     set by the put's S2, cleared once no entry is marked
+``acks_held_q``    4     acknowledges pushed by S2 whose credit has not come back,
+                         0 to 11
+``put_acks_q``     4     credits that the put still waits for
+``put_done_q``     1     drives ``put_done``
+=================  ====  ==========================================================
+
+The held count gains one for each acknowledge that S2 pushes and loses one
+for each ``ack_credit`` pulse. It therefore covers the acknowledge queue, the
+send register and the spine's buffer. The end of the marks is seen one cycle
+after the S2 that frees the last marked entry, or one cycle after the put's
+own S2 if it marked none. In that cycle the held count includes the
+acknowledge that the freeing S2 pushed and none pushed later. The put copies
+it into its own counter, less a credit pulse of the same cycle, and the
+counter loses one for each later pulse. Acknowledges leave the queue and the
+spine's buffer in order, so once these credits are back, every acknowledge
+that the put covers has left the spine's buffer.
+
+``put_done`` is raised for one cycle in the cycle after the copy when the
+copied count is zero, else in the cycle after the pulse that brings the
+counter to zero. With no acknowledge held, that is two cycles after the S2
+that frees the last marked entry, or two cycles after the put's own S2. The
+top takes longer from ``put_done`` to ``pf_done_valid`` than from a freed
+buffer entry to ``ack<p>_valid``, as the specification, section 4.7, states,
+so the put's completion leaves after those acknowledges.
 
 8 Reset and clock gating
 ========================
@@ -341,6 +373,9 @@ Assertion                   Checks
 ``pending_underflow``       no response or replay acts on a free entry
 ``pending_one_tail``        at most one entry of a word is its tail
 ``pending_second_put``      no put marks entries while another put waits
+``ack_held_underflow``      no acknowledge credit while the slice holds no acknowledge
+``put_ack_underflow``       the put waits for no more credits than the slice holds
+                            acknowledges, so its counter has not wrapped below zero
 ``second_put``              no put arrives while one waits for S0
 ``cache_port_conflict``     no macro read in the cycle of a macro write
 ``cache_write_slot``        a fill writes only while a response is in S2

@@ -204,16 +204,21 @@ A request is acknowledged locally when it hits and its bits are all set in the
 cached word, whatever the pending table holds. A request that does not
 qualify and matches a pending entry takes an entry as a waiter behind the
 newest entry of its word. It is replayed through S0 after that entry's
-response. Any other request is forwarded and takes an entry. The match,
+response. Any other request is forwarded and takes an entry. A replay never
+waits again: it is answered locally if it hits with its bits set, and is
+otherwise forwarded and keeps its entry. Ready replays of different words may
+go in any order. A slice therefore has at most one forwarded request for each
+word, and never relies on host memory's order of responses to one word. The match,
 qualification and allocation close in one cycle, so the request in the next
 cycle sees each allocation.
 
 4.4 Admission
 -------------
 
-An operation enters S0 only while the free entries of each resource exceed
-the worst-case needs of the operations already in S0 to S2. The needs are
-listed below.
+An operation enters S0 only while, for each resource, the free room is at
+least the worst-case needs of the operations already in S0 to S2 plus its own
+needs. Room freed in the same cycle is not counted. The needs are listed
+below.
 
 ===========================  ===============  ===============  ===========
 Operation                    Pending entry    Memory request   Acknowledge
@@ -238,9 +243,12 @@ Each set holds four ways of a 32-bit tag (word address bits 39:8) in the tag
 macro. The set index is word address bits 7:0. The 1,024 valid bits and the
 pseudo-LRU state are flip-flops with a synchronous reset. The tag and data
 macros are single-port. A fill reads the tags in S0 and writes tag and data in
-S2. A put reads the tags in S0 and clears a valid bit in S2. No operation reads
-the macros in the two cycles after a fill or put enters S0, so the slot of the
-write carries no read.
+S2. A put reads the tags in S0 and clears a valid bit in S2. A response or put
+that enters S0 opens a window over the next two cycles, in which only requests
+already marked unregistered or error enter S0. The slot of the write therefore
+carries no read, and the next operation reads the written tags and data.
+Every response opens the window, also one with an error status or a marked
+entry.
 
 A fill writes the response's old word ORed with the request's mask, because
 that is the word in memory after the request. A fill whose entry a put has
@@ -251,8 +259,9 @@ marked, or whose response carries an error status, writes nothing.
 
 The summary has two generations of 1,024 bits and two hash functions. Each
 hash function indexes its own 512-bit half of a generation. A lookup is
-positive when both indices are set in either generation. A fill inserts its
-word into the current generation. When a fence arrives, or the current
+positive when both indices are set in either generation. A fill that writes
+the cache inserts its word into the current generation. A flush does not
+cancel a fill already in flight. When a fence arrives, or the current
 generation has taken ``gen_threshold`` inserts (512 after reset), the older
 generation is cleared and becomes the current one. A word whose lookup is
 negative is treated as a miss, and its response refills it in place.
@@ -263,8 +272,12 @@ negative is treated as a miss, and its response refills it in place.
 A put reads the tags, clears the valid bit of a matching way, and marks every
 forwarded pending entry of its word so that its response does not fill.
 Waiters are not marked, because their memory requests leave after the put's
-write is visible. ``put_done`` is raised once every marked entry has been
-freed.
+write is visible. Once every marked entry has been freed, the put waits until
+every acknowledge that the slice held at that moment has left the spine's
+acknowledge buffer, and then raises ``put_done``. The top takes longer from
+``put_done`` to ``pf_done_valid`` than from a freed acknowledge buffer entry
+to ``ack<p>_valid``, so a put's completion never leaves before the
+acknowledges that it waits for.
 
 5 Memories
 ==========

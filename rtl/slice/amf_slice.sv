@@ -350,6 +350,8 @@ module amf_slice
     .promote         (promote),
     .retire          (retire),
     .mark            (mark),
+    .ack_push        (ack_push),
+    .ack_credit      (ack_credit),
     .put_done        (put_done)
   );
 

@@ -34,10 +34,13 @@ module amf_slice_pending
   input  logic                 retire,
   input  logic                 mark,
   // put completion
+  input  logic                 ack_push,
+  input  logic                 ack_credit,
   output logic                 put_done
 );
 
   localparam int HIGH_W = PAYLOAD_W - 46;
+  localparam int HELD_W = $clog2(SLICE_ACK_DEPTH + ACK_CREDITS + 1);
 
   logic [NUM_ENTRIES-1:0]              busy;
   logic [NUM_ENTRIES-1:0]              forwarded;
@@ -59,6 +62,9 @@ module amf_slice_pending
   logic                                put_waiting_q;
   logic                                put_done_q;
   logic                                marked_any;
+  logic                                drained;
+  logic [HELD_W-1:0]                   acks_held_q;
+  logic [HELD_W-1:0]                   put_acks_q;
 
   logic [45:0]                         low_read;
   logic [45:0]                         high_read;
@@ -212,17 +218,41 @@ module amf_slice_pending
 
   // ------------------------------------------------ put completion
   assign marked_any = |marked;
+  assign drained    = put_waiting_q && !marked_any;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       put_waiting_q <= 1'b0;
-      put_done_q    <= 1'b0;
+    end else if (mark) begin
+      put_waiting_q <= 1'b1;
+    end else if (!marked_any) begin
+      put_waiting_q <= 1'b0;
+    end
+  end
+
+  // acknowledges pushed and not yet credited
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acks_held_q <= '0;
+    end else if (ack_push != ack_credit) begin
+      acks_held_q <= ack_push ? acks_held_q + 1'b1 : acks_held_q - 1'b1;
+    end
+  end
+
+  // The drain shows a cycle after the S2 that freed the last marked entry, or
+  // after the put's own S2, so the held count includes the acknowledge pushed
+  // there and none pushed since. A credit in the cycle of the drain is taken
+  // off at once.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      put_acks_q <= '0;
+      put_done_q <= 1'b0;
     end else begin
-      put_done_q <= put_waiting_q && !marked_any;
-      if (mark) begin
-        put_waiting_q <= 1'b1;
-      end else if (!marked_any) begin
-        put_waiting_q <= 1'b0;
+      put_done_q <= drained ? acks_held_q == HELD_W'(ack_credit) : ack_credit && put_acks_q == HELD_W'(1);
+      if (drained) begin
+        put_acks_q <= acks_held_q - HELD_W'(ack_credit);
+      end else if (ack_credit && put_acks_q != '0) begin
+        put_acks_q <= put_acks_q - 1'b1;
       end
     end
   end
@@ -241,5 +271,11 @@ module amf_slice_pending
 
   pending_second_put : assert property (@(posedge clk) disable iff (reset)
     !(mark && put_waiting_q));
+
+  ack_held_underflow : assert property (@(posedge clk) disable iff (reset)
+    !(ack_credit && acks_held_q == '0));
+
+  put_ack_underflow : assert property (@(posedge clk) disable iff (reset)
+    put_acks_q <= acks_held_q);
 
 endmodule
