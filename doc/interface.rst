@@ -142,7 +142,9 @@ filter has been acknowledged. Its completion is reported after that.
 A fence of initiator i completes when every request of initiator i that was
 accepted in the same cycle as the fence or earlier has been acknowledged. A
 fence of an initiator whose previous fence has not completed waits at the
-port, and so do the puts and fences behind it. A fence also starts a new
+port, and so do the puts and fences behind it. While it waits, requests of
+its initiator accepted after it may be covered too, so it may complete later
+than those requests alone would require. A fence also starts a new
 generation of the filter's summary, which can turn later hits into forwarded
 requests but changes no result.
 
@@ -241,7 +243,9 @@ request to its word                            put completes after that request 
 A request overlapping a put of its word        It may take effect before or after the
                                                put's write.
 A fence against in-flight requests of its      It completes after all of them are
-initiator                                      acknowledged, and after none accepted later.
+initiator                                      acknowledged. It waits for none accepted
+                                               later unless it waited behind an earlier
+                                               fence of its initiator.
 A region change or flush                       The cache is emptied. Requests to other
                                                regions keep their outcomes.
 =============================================  ===========================================
