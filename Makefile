@@ -41,6 +41,32 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 -include flow/top.mk
 -include model/model.mk
 
+# ------------------------------------------------------------------ integration gate
+# Legal placement, fixed macros, connected supplies and slack that is met or
+# listed as pending, on each level's placed layout.
+define stage_gate
+.PHONY: $(1)-gate
+$(1)-gate: $(BUILD)/$(2)/db/place.odb
+	@SETTINGS=flow/$(1)/settings.tcl BUILD_DIR=$(abspath $(BUILD))/$(2) \
+	  CHECK_DB=$(abspath $(BUILD))/$(2)/db/place.odb SDC_FILE=$(abspath $(3)) \
+	  $$(PNR) scripts/check_stage.tcl > $(BUILD)/$(2)/logs/gate.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL) |check_stage:" $(BUILD)/$(2)/logs/gate.log; exit $$$$status
+endef
+
+$(eval $(call stage_gate,slice,amf_slice,constraints/amf_slice.func.sdc))
+$(eval $(call stage_gate,top,amf_top,constraints/amf_top.func.sdc))
+
+# The gate must fail on a clock that the placed slice cannot meet.
+.PHONY: check-stage-bad
+check-stage-bad: $(BUILD)/amf_slice/db/place.odb
+	@if SETTINGS=flow/slice/settings.tcl BUILD_DIR=$(abspath $(BUILD))/amf_slice \
+	  CHECK_DB=$(abspath $(BUILD))/amf_slice/db/place.odb \
+	  SDC_FILE=$(abspath tests/cases/check_stage_fast_clock.sdc) \
+	  $(PNR) scripts/check_stage.tcl > $(BUILD)/amf_slice/logs/gate_bad.log 2>&1; then \
+	  echo "check-stage-bad: the fast clock passed the gate" >&2; exit 1; fi
+	@grep "^FAIL  placed_slack:" $(BUILD)/amf_slice/logs/gate_bad.log
+	@echo "check-stage-bad: the fast clock fails on placed_slack as it must"
+
 # ------------------------------------------------------------------ sign-off
 SIGNOFF_OUT = $(BUILD)/signoff
 

@@ -9,10 +9,10 @@ The architecture was reviewed before design work by reading it against the
 statement of work, with concrete cases worked step by step through area, pin
 counts, timing budgets, the clock and power plans and the design's own
 hazards. A second reading of the same plan added cases D1 to D3. Rows M1 and
-onward come from the protocol models (doc/model.rst). Each finding below was
+onward come from the ordering protocol models, section 6. Each finding below was
 shown by a failing case. The fix is in the specification, and the last column
 names the bench run or flow run that covers it. Bench runs are named by their
-``+test=`` value (doc/verification.rst).
+``+test=`` value (verification plan, section 2).
 
 2 Findings
 ==========
@@ -99,14 +99,14 @@ is missed, and low for throughput or balance.
      - Checkerboard bumps put VDD and VSS bumps over one M9 strap.
      - medium
      - Whole bump columns alternate between VDD and VSS, so each M9 strap
-       carries one net (doc/floorplan.rst).
+       carries one net (top-level floorplan, section 5).
      - top grid check at placement, top sign-off grid and LVS
    * - R10
      - The first slice outline was sized for 27,000 cells and starts at
        68.6%.
      - medium
      - Outline set from the synthesized netlist at 63% start utilization
-       (doc/floorplan.rst).
+       (slice partition layout, section 2).
      - floorplan check on the placed slice
    * - R11
      - A generation switch every 256 inserts leaves most of the cache outside
@@ -156,6 +156,25 @@ is missed, and low for throughput or balance.
        acknowledges with status 3, frees the entry and replays the next
        waiter (interface specification 4.2).
      - ``memory_errors`` (error with a waiter present)
+   * - M1
+     - A forwarded request and a waiter behind it fill the pending table.
+       The response needs no entry, but 0 free entries do not exceed the 0
+       held in S0 to S2, so it never enters and the slice stops.
+     - high
+     - Admission counts the needs in S0 to S2 plus the entering
+       operation's own (specification 4.4). The RTL's credit counters
+       already worked so.
+     - pipeline model, ``all_miss``
+   * - M2
+     - A put's marked entry is freed and ``put_done`` rises while the
+       request's acknowledge still waits in the acknowledge queue, so the
+       put completes before it.
+     - high
+     - The put waits for the acknowledges that the slice holds when its
+       last marked entry frees (specification 4.7), and the top takes
+       longer from ``put_done`` to ``pf_done_valid`` than from a freed
+       acknowledge buffer entry to ``ack<p>_valid``.
+     - pipeline model, ``puts_fences``
 
 3 Notes that changed nothing
 ============================

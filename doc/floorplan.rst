@@ -108,9 +108,10 @@ Group                Ports                                         Pins   Span (
 ===================  ============================================  =====  ===============
 Scan and test        ``scan_en``, ``test_mode``, ``scan_in``,      10     2.27 to 4.30
                      ``scan_out``
-Acknowledge output   ``ack_valid``, ``ack_data``, ``ack_credit``     99     5.63 to 27.76
-Memory request       ``mreq_valid``, ``mreq_data``, ``mreq_credit``  113    29.05 to 54.35
-output
+Acknowledge output   ``ack_valid``, ``ack_data``,                  99     5.63 to 27.76
+                     ``ack_credit``
+Memory request       ``mreq_valid``, ``mreq_data``,                113    29.05 to 54.35
+output               ``mreq_credit``
 Reset                ``rst_n``                                     1      55.64
 Clock                ``clk``                                       1      56.85
 Response input       ``rsp_valid``, ``rsp_data``, ``rsp_credit``   73     58.00 to 72.25

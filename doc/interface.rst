@@ -263,9 +263,12 @@ fences in flight are lost without acknowledge or completion. Host memory is
 reset with the core, so no response from before the reset arrives after it.
 ``ing<p>_ready``, ``pf_ready`` and ``hm<k>_rsp_ready`` are low and every valid
 output is low from the first edge of ``clk`` with ``rst_n`` low until at least
-two cycles after ``rst_n`` rises. A register access in progress gets no
-``reg_ack`` while the core is in reset, and is carried out on the reset state
-once the core has left reset.
+two cycles after ``rst_n`` rises. A register access that the core had not yet
+carried out gets no ``reg_ack`` while the core is in reset, and is carried out
+on the reset state once the core has left reset. An access that the core
+finished before the reset can still be acknowledged in the first two
+``reg_clk`` cycles of the reset, because its completion is already crossing
+to ``reg_clk``.
 
 A register reset (``reg_rst_n`` low) with ``clk`` running lowers ``reg_ack``
 and abandons any access in progress. A write abandoned so may or may not take

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Flagstaff-AMF ordering protocol models
-=====================================
+======================================
 
 1 Models
 ========

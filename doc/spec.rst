@@ -14,7 +14,7 @@ around ``NUM_SLICES`` copies of one hardened partition, ``amf_slice``.
 ``NUM_SLICES`` is 8.
 
 What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). This document gives the internal
+specification. This document gives the internal
 organisation, the partition interface, the floorplan, the clocking and the
 budgets that follow from them.
 
@@ -286,13 +286,13 @@ Each slice holds seven macros. Their views are the ASAP7 platform's, with a
 timing view at the typical corner only, so every figure that rests on them is
 an estimate. The project has its own simulation models of the three macros.
 
-=======================  =========================  =====  ==============  =============================
-Macro                    Use                        Count  Size (um)       Pins
-=======================  =========================  =====  ==============  =============================
-``fakeram_256x64``       data, one per way          4      16.72 x 42.0    left edge, M4
-``fakeram_256x128``      tags, four ways of 32 bits 1      16.72 x 84.0    left edge, M4
-``fakeregfile_32x46``    pending payload            2      6.08 x 16.8     left edge, M4
-=======================  =========================  =====  ==============  =============================
+=======================  ===========================  =====  ==============  =============================
+Macro                    Use                          Count  Size (um)       Pins
+=======================  ===========================  =====  ==============  =============================
+``fakeram_256x64``       data, one per way            4      16.72 x 42.0    left edge, M4
+``fakeram_256x128``      tags, four ways of 32 bits   1      16.72 x 84.0    left edge, M4
+``fakeregfile_32x46``    pending payload              2      6.08 x 16.8     left edge, M4
+=======================  ===========================  =====  ==============  =============================
 
 6 Test and clock gating
 =======================
@@ -303,3 +303,21 @@ form a chain of their own. Clock gates are the ASAP7 integrated clock gate
 behind a wrapper, with the test enable on ``test_mode``. They gate pipeline
 registers, VOQ entries, Bloom and pending-table flip-flops and the register
 file.
+
+7 Size
+======
+
+The statement of work plans about 32,000 cells a slice and 34,000 in the
+top's own logic, about 290,000 in all. The first synthesis (run r01) gave
+fewer cells in the slice and more in the top, where the 32 VOQs of five
+entries are about 20,500 flip-flops. ``NUM_SLICES`` is therefore 8, the top of
+its range of 5 to 8, which comes nearest the planned total. The planned sizes
+are corrected to the synthesized ones below.
+
+==================  ===============  =========================================
+Level               Planned cells    Basis
+==================  ===============  =========================================
+``amf_slice``       27,500           synthesis with credit-based channels
+``amf_top`` own     55,000           synthesis of the first top RTL
+Eight slices, top   275,000          ``NUM_SLICES`` = 8
+==================  ===============  =========================================
