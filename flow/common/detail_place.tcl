@@ -20,6 +20,10 @@ foreach port $test_enable_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
+# Setup repair on placement wires, so that long paths are judged with their
+# buffers before the clock tree.
+repair_timing -setup
+
 # ------------------------------------------------ legalize
 detailed_placement
 improve_placement
