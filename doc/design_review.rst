@@ -47,8 +47,8 @@ is missed, and low for throughput or balance.
      - high
      - VOQs of five entries, ready high only with three free entries in every
        VOQ of the port (specification 3.3).
-     - VOQ overflow assertions in every run, ``hot_word``,
-       ``workload_hit_storm``
+     - VOQ overflow assertions in the RTL, live in every bench run,
+       ``hot_word``, ``workload_hit_storm``
    * - R3
      - A 42-bit address with 256 sets needs a 34-bit tag. Words that differ
        only in dropped bits alias and one is answered with the other's word.
@@ -94,7 +94,7 @@ is missed, and low for throughput or balance.
      - medium
      - Each request takes effect at one point between acceptance and
        acknowledge (interface specification 6.1).
-     - reference model in every run, ``random_*``
+     - reference model in every run, ``random_mix``
    * - R9
      - Checkerboard bumps put VDD and VSS bumps over one M9 strap.
      - medium
@@ -131,7 +131,7 @@ is missed, and low for throughput or balance.
      - low
      - Port 0 serves the first ``ceil(NUM_SLICES/2)`` slices (specification
        3.3).
-     - not simulated at five slices, the split is a parameter expression
+     - own simulation at five slices (``make sim-slices5``)
    * - D1
      - The put carries no data, so its memory write can land after the put
        completes. A later miss then fills the cache with a bit that the put
@@ -147,7 +147,8 @@ is missed, and low for throughput or balance.
      - high
      - Admission counts responses and replays too, and an operation whose
        needs are not met does not block a later one (specification 4.4).
-     - ``memory_errors`` (request ready held low), pipeline model
+     - ``memory_errors_backpressure`` (request ready held low), pipeline
+       model
    * - D3
      - The response status had no defined codes, so an error either filled
        the cache with an unset bit or left a waiter with no release.
@@ -155,7 +156,7 @@ is missed, and low for throughput or balance.
      - Status 0 is success. Any other status is an error that does not fill,
        acknowledges with status 3, frees the entry and replays the next
        waiter (interface specification 4.2).
-     - ``memory_errors`` (error with a waiter present)
+     - ``memory_errors_backpressure`` (error with a waiter present)
    * - M1
      - A forwarded request and a waiter behind it fill the pending table.
        The response needs no entry, but 0 free entries do not exceed the 0
