@@ -15,7 +15,7 @@ units of the slice are listed below.
 Unit                      Contents
 ========================  ====================================================
 ``amf_slice``             boundary registers, put register, queues, wiring
-``amf_slice_input``       input buffer of two requests with their summary
+``amf_slice_input``       input buffer of three requests with their summary
                           indices
 ``amf_slice_select``      S0 arbitration, admission credits, write window
 ``amf_slice_pipe``        S0 address selection, S1 and S2 registers, S1 test,
@@ -138,7 +138,7 @@ below.
 ==================  =====  ==========================================
 Queue               Depth  Entries
 ==================  =====  ==========================================
-Input buffer        2      slice request and its two summary indices
+Input buffer        3      slice request and its two summary indices
 Response            4      slice response
 Replay              32     pending entry to replay
 ==================  =====  ==========================================

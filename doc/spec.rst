@@ -146,7 +146,7 @@ Port                    Dir    Bits   Use
 
 Every channel between the spine and a slice is credit based, so no
 combinational path runs from a slice through the spine and back. The input
-buffer holds two requests and the response queue four. The spine holds one
+buffer holds three requests and the response queue four. The spine holds one
 credit for each entry and gets one back for each pulse of ``req_credit`` or
 ``rsp_credit``. In the other direction the spine has a buffer of three
 acknowledges and one of three memory requests for each slice. The slice holds
@@ -308,16 +308,17 @@ file.
 ======
 
 The statement of work plans about 32,000 cells a slice and 34,000 in the
-top's own logic, about 290,000 in all. The first synthesis (run r01) gave
-fewer cells in the slice and more in the top, where the 32 VOQs of five
-entries are about 20,500 flip-flops. ``NUM_SLICES`` is therefore 8, the top of
-its range of 5 to 8, which comes nearest the planned total. The planned sizes
-are corrected to the synthesized ones below.
+top's own logic, about 290,000 in all. Synthesis gives fewer cells in the
+slice and more in the top, where the 32 VOQs of five entries hold about
+20,500 flip-flops, the split region compares about 12,500 cells and the
+credit buffers of the slice channels about 9,000. ``NUM_SLICES`` is therefore
+8, the top of its range of 5 to 8, which comes nearest the planned total.
+The planned sizes are corrected to the synthesized ones below (run r06).
 
 ==================  ===============  =========================================
 Level               Planned cells    Basis
 ==================  ===============  =========================================
-``amf_slice``       27,500           synthesis with credit-based channels
-``amf_top`` own     55,000           synthesis of the first top RTL
-Eight slices, top   275,000          ``NUM_SLICES`` = 8
+``amf_slice``       26,700           synthesis, run r06
+``amf_top`` own     76,300           synthesis, run r06
+Eight slices, top   290,000          ``NUM_SLICES`` = 8
 ==================  ===============  =========================================

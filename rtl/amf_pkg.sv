@@ -112,7 +112,7 @@ package amf_pkg;
   localparam int SLICE_RSP_W  = $bits(slice_rsp_t);
 
   // ---------------------------------------------------------------- slice sizes
-  localparam int SLICE_INPUT_DEPTH = 2;
+  localparam int SLICE_INPUT_DEPTH = 3;
   localparam int SLICE_RSP_DEPTH   = 4;
   localparam int SLICE_ACK_DEPTH   = 8;
   localparam int SLICE_MREQ_DEPTH  = 4;

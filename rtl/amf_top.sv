@@ -94,6 +94,7 @@ module amf_top
   logic [NUM_LANES-1:0]  room;
   logic [NUM_LANES-1:0]  capture_valid;
   logic [127:0]          capture_data  [NUM_LANES];
+  logic [ADDR_W-1:0]     check_addr    [NUM_LANES];
 
   assign ing_valid   = {ing3_valid, ing2_valid, ing1_valid, ing0_valid};
   assign ing_data[0] = ing0_data;
@@ -114,7 +115,8 @@ module amf_top
       .ing_data      (ing_data[p]),
       .ing_ready     (ing_ready[p]),
       .capture_valid (capture_valid[p]),
-      .capture_data  (capture_data[p])
+      .capture_data  (capture_data[p]),
+      .check_addr    (check_addr[p])
     );
   end
 
@@ -126,25 +128,34 @@ module amf_top
   logic [NUM_LANES-1:0]      steer_valid;
   logic [NUM_SLICES-1:0]     steer_select    [NUM_LANES];
   slice_req_t                steer_word      [NUM_LANES];
-  logic [INIT_W-1:0]         steer_initiator [NUM_LANES];
+  logic [1:0]                mark_status     [NUM_LANES];
+  logic [NUM_LANES-1:0]      mark_epoch;
+  logic [NUM_LANES-1:0]      count_valid;
+  logic [INIT_W-1:0]         count_initiator [NUM_LANES];
+  logic [NUM_LANES-1:0]      count_epoch;
 
   for (genvar p = 0; p < NUM_LANES; p++) begin : g_steer
     amf_steer #(
-      .NUM_SLICES (NUM_SLICES),
-      .LANE       (2'(p))
+      .NUM_SLICES (NUM_SLICES)
     ) u_steer (
-      .capture_valid (capture_valid[p]),
-      .capture_word  (capture_data[p]),
-      .region_valid  (region_valid),
-      .region_base   (region_base),
-      .region_limit  (region_limit),
-      .epoch         (epoch),
-      .steer_valid   (steer_valid[p]),
-      .steer_select  (steer_select[p]),
-      .steer_word    (steer_word[p])
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .capture_valid   (capture_valid[p]),
+      .capture_word    (capture_data[p]),
+      .check_addr      (check_addr[p]),
+      .region_valid    (region_valid),
+      .region_base     (region_base),
+      .region_limit    (region_limit),
+      .epoch           (epoch),
+      .steer_valid     (steer_valid[p]),
+      .steer_select    (steer_select[p]),
+      .steer_word      (steer_word[p]),
+      .mark_status     (mark_status[p]),
+      .mark_epoch      (mark_epoch[p]),
+      .count_valid     (count_valid[p]),
+      .count_initiator (count_initiator[p]),
+      .count_epoch     (count_epoch[p])
     );
-
-    assign steer_initiator[p] = steer_word[p].initiator;
   end
 
   // ------------------------------------------------------------------ request crossbar
@@ -161,6 +172,8 @@ module amf_top
     .steer_valid  (steer_valid),
     .steer_select (steer_select),
     .steer_word   (steer_word),
+    .mark_status  (mark_status),
+    .mark_epoch   (mark_epoch),
     .room         (room),
     .req_valid    (slice_req_valid),
     .req_data     (slice_req_data),
@@ -169,26 +182,30 @@ module amf_top
 
   // ------------------------------------------------------------------ acknowledge crossbar
   logic [NUM_SLICES-1:0] slice_ack_valid;
-  slice_ack_t            slice_ack_data [NUM_SLICES];
-  logic [NUM_SLICES-1:0] slice_ack_take;
+  slice_ack_t            slice_ack_data  [NUM_SLICES];
+  logic [NUM_SLICES-1:0] slice_ack_credit;
   logic [NUM_LANES-1:0]  leave_valid;
-  slice_ack_t            leave_word     [NUM_LANES];
+  logic [1:0]            leave_status    [NUM_LANES];
+  logic [INIT_W-1:0]     leave_initiator [NUM_LANES];
+  logic [NUM_LANES-1:0]  leave_epoch;
   logic [NUM_LANES-1:0]  ack_valid;
-  ack_word_t             ack_data       [NUM_LANES];
+  ack_word_t             ack_data        [NUM_LANES];
 
   amf_ack_xbar #(
     .NUM_SLICES (NUM_SLICES)
   ) u_ack_xbar (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
-    .ack_valid    (slice_ack_valid),
-    .ack_data     (slice_ack_data),
-    .ack_take     (slice_ack_take),
-    .select_valid (leave_valid),
-    .select_word  (leave_word),
-    .port_valid   (ack_valid),
-    .port_data    (ack_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .ack_valid       (slice_ack_valid),
+    .ack_data        (slice_ack_data),
+    .ack_credit      (slice_ack_credit),
+    .leave_valid     (leave_valid),
+    .leave_status    (leave_status),
+    .leave_initiator (leave_initiator),
+    .leave_epoch     (leave_epoch),
+    .port_valid      (ack_valid),
+    .port_data       (ack_data)
   );
 
   assign ack0_valid = ack_valid[0];
@@ -203,7 +220,7 @@ module amf_top
   // ------------------------------------------------------------------ host memory
   logic [NUM_SLICES-1:0] slice_mreq_valid;
   slice_mreq_t           slice_mreq_data [NUM_SLICES];
-  logic [NUM_SLICES-1:0] slice_mreq_take;
+  logic [NUM_SLICES-1:0] slice_mreq_credit;
   logic [NUM_SLICES-1:0] slice_rsp_valid;
   slice_rsp_t            west_rsp_data;
   slice_rsp_t            east_rsp_data;
@@ -218,7 +235,7 @@ module amf_top
     .test_mode    (test_mode),
     .mreq_valid   (slice_mreq_valid[WEST_SLICES-1:0]),
     .mreq_data    (slice_mreq_data[0:WEST_SLICES-1]),
-    .mreq_take    (slice_mreq_take[WEST_SLICES-1:0]),
+    .mreq_credit  (slice_mreq_credit[WEST_SLICES-1:0]),
     .hm_req_valid (hm0_req_valid),
     .hm_req_data  (hm0_req_data),
     .hm_req_ready (hm0_req_ready)
@@ -233,7 +250,7 @@ module amf_top
     .test_mode    (test_mode),
     .mreq_valid   (slice_mreq_valid[NUM_SLICES-1:WEST_SLICES]),
     .mreq_data    (slice_mreq_data[WEST_SLICES:NUM_SLICES-1]),
-    .mreq_take    (slice_mreq_take[NUM_SLICES-1:WEST_SLICES]),
+    .mreq_credit  (slice_mreq_credit[NUM_SLICES-1:WEST_SLICES]),
     .hm_req_valid (hm1_req_valid),
     .hm_req_data  (hm1_req_data),
     .hm_req_ready (hm1_req_ready)
@@ -287,10 +304,12 @@ module amf_top
     .pf_done_valid   (pf_done_valid),
     .pf_done_data    (pf_done_data),
     .epoch           (epoch),
-    .stamp_valid     (steer_valid),
-    .stamp_initiator (steer_initiator),
+    .count_valid     (count_valid),
+    .count_initiator (count_initiator),
+    .count_epoch     (count_epoch),
     .leave_valid     (leave_valid),
-    .leave_word      (leave_word),
+    .leave_initiator (leave_initiator),
+    .leave_epoch     (leave_epoch),
     .put_valid       (put_valid),
     .put_addr        (put_addr),
     .put_done        (put_done),
@@ -336,7 +355,7 @@ module amf_top
     .done          (done),
     .core_rdata    (core_rdata),
     .leave_valid   (leave_valid),
-    .leave_word    (leave_word),
+    .leave_status  (leave_status),
     .region_valid  (region_valid),
     .region_base   (region_base),
     .region_limit  (region_limit),
@@ -374,10 +393,10 @@ module amf_top
       .gen_threshold (gen_threshold),
       .ack_valid     (slice_ack_valid[n]),
       .ack_data      (slice_ack_data[n]),
-      .ack_take      (slice_ack_take[n]),
+      .ack_credit    (slice_ack_credit[n]),
       .mreq_valid    (slice_mreq_valid[n]),
       .mreq_data     (slice_mreq_data[n]),
-      .mreq_take     (slice_mreq_take[n])
+      .mreq_credit   (slice_mreq_credit[n])
     );
   end
 

@@ -18,7 +18,11 @@ module amf_fence_counter
   logic [WIDTH-1:0] count;
   logic [2:0]       added;
   logic [2:0]       removed;
+  logic [3:0]       delta;
 
+  // ------------------------------------------------------------------ change
+  // The stamps and leaves come from registers at the far ends of the spine,
+  // so their sum is registered here and added to the count a cycle later.
   always_comb begin
     added   = 3'd0;
     removed = 3'd0;
@@ -30,19 +34,34 @@ module amf_fence_counter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      delta <= '0;
+    end else begin
+      delta <= 4'(added) - 4'(removed);
+    end
+  end
+
+  // ------------------------------------------------------------------ count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + WIDTH'(added) - WIDTH'(removed);
+      count <= count + {{(WIDTH-4){delta[3]}}, delta};
     end
   end
 
   assign zero = (count == '0);
 
   // ------------------------------------------------------------------ checks
+  // One bit wider, a count that would pass the top or fall below zero sets
+  // the top bit.
+  logic [WIDTH:0] count_wide;
+
+  assign count_wide = {1'b0, count} + {{(WIDTH-3){delta[3]}}, delta};
+
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    {1'b0, count} + (WIDTH+1)'(added) - (WIDTH+1)'(removed) < (WIDTH+1)'(1 << WIDTH));
+    !delta[3] |-> !count_wide[WIDTH]);
 
   no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
-    {1'b0, count} + (WIDTH+1)'(added) >= (WIDTH+1)'(removed));
+    delta[3] |-> !count_wide[WIDTH]);
 
 endmodule

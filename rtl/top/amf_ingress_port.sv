@@ -10,14 +10,18 @@ module amf_ingress_port (
   input  logic [127:0] ing_data,
   output logic         ing_ready,
   output logic         capture_valid,
-  output logic [127:0] capture_data
+  output logic [127:0] capture_data,
+  output logic [39:0]  check_addr
 );
 
   // Capture loads every cycle because 293 ps leave no room for a load mux.
-  // Its valid needs no reset, since ready is low during reset.
+  // Its valid needs no reset, since ready is low during reset. The address
+  // is captured twice, and the copy feeds only the region compares, whose
+  // 32 loads a bit would otherwise slow the walk to the queues.
   always_ff @(posedge clk) begin
     capture_valid <= ing_valid & ing_ready;
     capture_data  <= ing_data;
+    check_addr    <= ing_data[103:64];
   end
 
   always_ff @(posedge clk) begin

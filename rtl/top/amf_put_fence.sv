@@ -16,10 +16,12 @@ module amf_put_fence
   output logic                  pf_done_valid,
   output pf_done_word_t         pf_done_data,
   output logic [NUM_INITS-1:0]  epoch,
-  input  logic [NUM_LANES-1:0]  stamp_valid,
-  input  logic [INIT_W-1:0]     stamp_initiator [NUM_LANES],
+  input  logic [NUM_LANES-1:0]  count_valid,
+  input  logic [INIT_W-1:0]     count_initiator [NUM_LANES],
+  input  logic [NUM_LANES-1:0]  count_epoch,
   input  logic [NUM_LANES-1:0]  leave_valid,
-  input  slice_ack_t            leave_word [NUM_LANES],
+  input  logic [INIT_W-1:0]     leave_initiator [NUM_LANES],
+  input  logic [NUM_LANES-1:0]  leave_epoch,
   output logic [NUM_SLICES-1:0] put_valid,
   output logic [ADDR_W-1:0]     put_addr,
   input  logic [NUM_SLICES-1:0] put_done,
@@ -46,6 +48,8 @@ module amf_put_fence
   logic                 reserved_busy;
   pf_done_word_t        reserved_owner;
   logic [NUM_INITS-1:0] fence_busy;
+  logic [NUM_INITS-1:0] fence_settling;
+  logic [NUM_INITS-1:0] fence_armed;
   logic [TAG_W-1:0]     fence_tag [NUM_INITS];
   logic [NUM_INITS-1:0] old_zero;
 
@@ -168,12 +172,15 @@ module amf_put_fence
 
   // ------------------------------------------------------------------ fences
   // The epoch flips at the end of the cycle after the fence transfer, so a
-  // request accepted in the fence's cycle is still stamped with the old one.
+  // request accepted in the fence's cycle is still stamped with the old one
+  // and one accepted a cycle later with the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      epoch      <= '0;
-      fence_busy <= '0;
-      gen_switch <= 1'b0;
+      epoch          <= '0;
+      fence_busy     <= '0;
+      fence_settling <= '0;
+      fence_armed    <= '0;
+      gen_switch     <= 1'b0;
     end else begin
       for (int i = 0; i < NUM_INITS; i++) begin
         if (start_fence && hold_word.initiator == INIT_W'(i)) begin
@@ -183,10 +190,17 @@ module amf_put_fence
           fence_busy[i] <= 1'b0;
         end
       end
-      gen_switch <= start_fence;
+      fence_settling <= fence_busy & ~done_fence;
+      fence_armed    <= fence_settling & ~done_fence;
+      gen_switch     <= start_fence;
     end
   end
 
+  // Stamps and leaves come from registers in the spine, and each counter
+  // sums them into a change register that reaches the count a cycle later.
+  // The last request with the old epoch is stamped in the cycle of the
+  // flip, s, and is in the count from cycle s + 3, so a fence reads its
+  // count only once armed, two cycles after fence_busy rises.
   for (genvar i = 0; i < NUM_INITS; i++) begin : g_initiator
     logic                 tag_clk;
     logic [TAG_W-1:0]     tag;
@@ -210,12 +224,12 @@ module amf_put_fence
     for (genvar e = 0; e < 2; e++) begin : g_epoch
       always_comb begin
         for (int p = 0; p < NUM_LANES; p++) begin
-          stamped[e][p] = stamp_valid[p]
-                        & (stamp_initiator[p] == INIT_W'(i))
-                        & (epoch[i] == 1'(e));
+          stamped[e][p] = count_valid[p]
+                        & (count_initiator[p] == INIT_W'(i))
+                        & (count_epoch[p] == 1'(e));
           left[e][p]    = leave_valid[p]
-                        & (leave_word[p].ack.initiator == INIT_W'(i))
-                        & (leave_word[p].epoch == 1'(e));
+                        & (leave_initiator[p] == INIT_W'(i))
+                        & (leave_epoch[p] == 1'(e));
         end
       end
 
@@ -234,7 +248,7 @@ module amf_put_fence
   // ------------------------------------------------------------------ completions
   // One completion leaves a cycle. Sources refill at most every other cycle,
   // so the fixed order starves none.
-  assign fence_ready = fence_busy & old_zero;
+  assign fence_ready = fence_armed & old_zero;
 
   always_comb begin
     done_put      = put_finished;

@@ -15,7 +15,7 @@ module amf_reg_file
   output logic                    done,
   output logic [31:0]             core_rdata,
   input  logic [NUM_LANES-1:0]    leave_valid,
-  input  slice_ack_t              leave_word [NUM_LANES],
+  input  logic [1:0]              leave_status [NUM_LANES],
   output logic [15:0]             region_valid,
   output logic [15:0][ADDR_W-1:0] region_base,
   output logic [15:0][ADDR_W-1:0] region_limit,
@@ -36,6 +36,12 @@ module amf_reg_file
   localparam logic [9:0]  GENTH_RESET = 10'd512;
 
   logic        request_sync;
+  logic        started;
+  logic        start;
+  logic        copy_clk;
+  logic        copy_write;
+  logic [15:0] copy_addr;
+  logic [31:0] copy_wdata;
   logic        access;
   logic        write;
   logic        in_regions;
@@ -58,22 +64,40 @@ module amf_reg_file
     .q   (request_sync)
   );
 
-  // Done follows the request one cycle later, so each raised request is
-  // served once. A core reset drops done, and the access is served again
-  // on the reset state.
+  // The fields are copied into this clock in the first cycle of
+  // request_sync and the access works from the copy a cycle later, so that
+  // only wires cross between the clocks. A core reset drops done, and the
+  // access is served again on the reset state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done <= 1'b0;
+      started <= 1'b0;
+      done    <= 1'b0;
     end else begin
-      done <= request_sync;
+      started <= request_sync;
+      done    <= started;
     end
   end
 
-  assign access     = request_sync & !done;
-  assign write      = access & access_write;
-  assign in_regions = (access_addr[15:8] == PAGE_REGION) && (access_addr[1:0] == 2'd0);
-  assign region     = access_addr[7:4];
-  assign field      = access_addr[3:2];
+  assign start  = request_sync & !started;
+  assign access = started & !done;
+
+  amf_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_write <= access_write;
+    copy_addr  <= access_addr;
+    copy_wdata <= access_wdata;
+  end
+
+  assign write      = access & copy_write;
+  assign in_regions = (copy_addr[15:8] == PAGE_REGION) && (copy_addr[1:0] == 2'd0);
+  assign region     = copy_addr[7:4];
+  assign field      = copy_addr[3:2];
 
   // ------------------------------------------------------------------ regions
   // The gates open during reset, so that a core reset clears the table.
@@ -100,7 +124,7 @@ module amf_reg_file
       if (!rst_n) begin
         base_low <= '0;
       end else begin
-        base_low <= access_wdata;
+        base_low <= copy_wdata;
       end
     end
 
@@ -108,7 +132,7 @@ module amf_reg_file
       if (!rst_n) begin
         base_high <= '0;
       end else begin
-        base_high <= access_wdata[7:0];
+        base_high <= copy_wdata[7:0];
       end
     end
 
@@ -116,7 +140,7 @@ module amf_reg_file
       if (!rst_n) begin
         limit_low <= '0;
       end else begin
-        limit_low <= access_wdata;
+        limit_low <= copy_wdata;
       end
     end
 
@@ -125,8 +149,8 @@ module amf_reg_file
         valid      <= 1'b0;
         limit_high <= '0;
       end else begin
-        valid      <= access_wdata[31];
-        limit_high <= access_wdata[7:0];
+        valid      <= copy_wdata[31];
+        limit_high <= copy_wdata[7:0];
       end
     end
 
@@ -140,7 +164,7 @@ module amf_reg_file
     if (!rst_n) begin
       flush <= 1'b0;
     end else begin
-      flush <= write & ((access_addr == ADDR_FLUSH) | (in_regions & region_valid[region]));
+      flush <= write & ((copy_addr == ADDR_FLUSH) | (in_regions & region_valid[region]));
     end
   end
 
@@ -148,8 +172,8 @@ module amf_reg_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       genth <= GENTH_RESET;
-    end else if (write && access_addr == ADDR_GENTH) begin
-      genth <= access_wdata[9:0];
+    end else if (write && copy_addr == ADDR_GENTH) begin
+      genth <= copy_wdata[9:0];
     end
   end
 
@@ -157,13 +181,13 @@ module amf_reg_file
 
   // ------------------------------------------------------------------ acknowledge counters
   amf_ack_counters u_counters (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .leave_valid (leave_valid),
-    .leave_word  (leave_word),
-    .nlocal      (nlocal),
-    .nfwd        (nfwd),
-    .nerr        (nerr)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .leave_valid  (leave_valid),
+    .leave_status (leave_status),
+    .nlocal       (nlocal),
+    .nfwd         (nfwd),
+    .nerr         (nerr)
   );
 
   // ------------------------------------------------------------------ read
@@ -177,7 +201,7 @@ module amf_reg_file
         default: read_value = {region_valid[region], 23'd0, region_limit[region][39:32]};
       endcase
     end else begin
-      case (access_addr)
+      case (copy_addr)
         ADDR_ID:     read_value = ID_VALUE;
         ADDR_GENTH:  read_value = {22'd0, genth};
         ADDR_NLOCAL: read_value = nlocal;
