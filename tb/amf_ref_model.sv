@@ -66,7 +66,7 @@ package amf_ref_model;
     return random_below(1000) < per_mille;
   endfunction
 
-  // ---------------------------------------------------------------- word helpers
+  // ---------------------------------------------------------------- word functions
   function automatic int slice_of(bit [ADDR_W-1:0] addr);
     bit [7:0] folded;
     folded = addr[7:0] ^ addr[15:8] ^ addr[23:16] ^ addr[31:24] ^ addr[39:32];

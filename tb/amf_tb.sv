@@ -669,7 +669,7 @@ module amf_tb;
     reg_expect(REG_NERR,   model.count_error);
   endtask
 
-  // ---------------------------------------------------------------- test helpers
+  // ---------------------------------------------------------------- test tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
