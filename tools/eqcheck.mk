@@ -47,3 +47,31 @@ endef
 
 $(eval $(call eqcheck_level,amf_slice,$(SLICE_SOURCES),))
 $(eval $(call eqcheck_level,amf_top,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
+
+# ------------------------------------------------ placed netlists
+# The placed netlist holds scan flip-flops, repair buffers and resized cells
+# of every threshold, so its job reads the RVT views too and holds scan_en
+# at 0.
+.PHONY: eqcheck-placed eqcheck-placed-slice eqcheck-placed-top
+
+eqcheck-placed: eqcheck-placed-slice eqcheck-placed-top
+
+eqcheck-placed-slice: $(BUILD)/eqcheck/amf_slice_placed/report.json
+
+eqcheck-placed-top: $(BUILD)/eqcheck/amf_top_placed/report.json
+
+define eqcheck_placed
+$(BUILD)/eqcheck/$(1)_placed/report.json: $(BUILD)/$(1)/db/place.odb tools/eqcheck/$(1)_placed.yaml $(2)
+	rm -rf $$(EQCHECK_DIR)/$(1)_placed
+	mkdir -p $$(EQCHECK_DIR)/$(1)_placed/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(REFERENCE_LIBS)) $(3) \
+	  --findings $$(EQCHECK_DIR)/$(1)_placed/in/reference.findings \
+	  -o $$(EQCHECK_DIR)/$(1)_placed/in/reference.v $(2)
+	cp -al $(BUILD)/$(1)/db/place.v $(BUILD)/$(1)/synth/stages $$(EQCHECK_DIR)/$(1)_placed/in/
+	sed 's#[$$$$]FLOW_HOME#$(FLOW_HOME)#g' tools/eqcheck/$(1)_placed.yaml > $$(EQCHECK_DIR)/$(1)_placed/job.yaml
+	cd $$(EQCHECK_DIR)/$(1)_placed && eqcheck --config job.yaml > run.log 2>&1 || { $$(eqcheck_failed); }
+	tail -1 $$(EQCHECK_DIR)/$(1)_placed/run.log
+endef
+
+$(eval $(call eqcheck_placed,amf_slice,$(SLICE_SOURCES),))
+$(eval $(call eqcheck_placed,amf_top,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
