@@ -24,4 +24,5 @@ if {[info exists ::env(IMAGE_HIDE)]} {
     lappend options -display_option [list $control false]
   }
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -60,4 +60,5 @@ proc save_stage {stage} {
   file mkdir $build_dir/db
   write_db $build_dir/db/$stage.odb
   write_def $build_dir/db/$stage.def
+  write_verilog $build_dir/db/$stage.v
 }
