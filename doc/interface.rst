@@ -275,7 +275,19 @@ and abandons any access in progress. A write abandoned so may or may not take
 effect. The core and its registers are not touched, and traffic on the other
 ports goes on. The first access after the reset is served normally.
 
-8 Performance
+8 Local answers
+===============
+
+Which requests are answered locally follows from the cache and summary rules
+of the specification (sections 4.5 and 4.6), so it is exact at the ports. A
+request that carries status 0 or 1 is answered locally exactly when its word
+is valid in its slice's cache, its summary lookup is positive and its bits
+are all set in the cached word. A word whose last fill came after the last
+core reset, flush, fence and put of the word, that has not been evicted from
+its set since, and whose insert is among the last GENTH inserts of its slice,
+is valid and positive.
+
+9 Performance
 =============
 
 With eight slices, four FOR requests a cycle to uniform word addresses of a

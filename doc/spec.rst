@@ -254,6 +254,14 @@ A fill writes the response's old word ORed with the request's mask, because
 that is the word in memory after the request. A fill whose entry a put has
 marked, or whose response carries an error status, writes nothing.
 
+A fill takes the way that already holds its word, else the lowest-numbered
+invalid way, else the victim of the set's tree pseudo-LRU state. The state
+has three bits. Bit 0 names the half of the set that holds the victim, bit 1
+the victim in ways 0 and 1, and bit 2 the victim in ways 2 and 3. A fill or a
+hit of a request or replay in way w sets bit 0 to the inverse of w[1], and
+sets bit 2 (if w[1] is 1) or bit 1 (if w[1] is 0) to the inverse of w[0]. A
+core reset or a flush clears the state to 0.
+
 4.6 Bloom summary
 -----------------
 
@@ -263,7 +271,9 @@ positive when both indices are set in either generation. A fill that writes
 the cache inserts its word into the current generation. A flush does not
 cancel a fill already in flight. When a fence arrives, or the current
 generation has taken ``gen_threshold`` inserts (512 after reset), the older
-generation is cleared and becomes the current one. A word whose lookup is
+generation is cleared and becomes the current one. Generation 0 is current
+after a reset or a flush. A word inserted into the current generation
+therefore stays positive until the second switch after its insert. A word whose lookup is
 negative is treated as a miss, and its response refills it in place.
 
 4.7 Puts
