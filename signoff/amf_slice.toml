@@ -20,6 +20,40 @@ sdc  = ["constraints/amf_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/amf_slice.shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# Derived from the top's paths (constraints document, section 5). Every
+# output leaves from a flip-flop, and the top keeps 660 ps after the pin.
+[[timing.port]]
+name     = "req_*"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = "rsp_*"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.660]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x64"
