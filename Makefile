@@ -94,7 +94,9 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/amf_top.toml --out $(SIGNOFF_OUT)/amf_top
 
-signoff: route signoff-slice signoff-top
+# Both levels run even when the slice fails, one whole run at a time.
+signoff: place
+	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-top || status=1; exit $$status
 
 # ------------------------------------------------------------------ continuous integration
 ci:

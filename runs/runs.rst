@@ -1,0 +1,22 @@
+===================
+Flagstaff-AMF runs
+===================
+
+1 Table
+=======
+
+Every run that decided something is listed below, failed ones too, with its
+record in this folder. Timing is setup at SS in ps, slice before top where
+a run has both. Hold, overflow and DRC are not reached until the clock tree
+and routing.
+
+===  =============  =============  ============  ========  ====  ========  ===  ================  =====================================
+Run  Level          Stage reached  WNS (ps)      TNS (ps)  Hold  Overflow  DRC  Area (um2 cells)  Decision
+===  =============  =============  ============  ========  ====  ========  ===  ================  =====================================
+r01  both           synthesis      met (est.)    0 (est.)  -     -         -    8,452 / 10,327    ``NUM_SLICES`` = 8
+r02  ``amf_top``    placement      -364.4        -150,892  -     -         -    14,680            credit channels, split region check
+r03  ``amf_slice``  placement      -28.3         -29.6     -     -         -    5,071             setup repair at placement
+r04  models         model check    -             -         -     -         -    -                 admission rule, put completion
+r05  ``amf_top``    bench          -             -         -     -         -    -                 three input-buffer credits
+r06  both           placement      +45.0 / -0.3  0 / -0.3  -     -         -    5,129 / 19,320    placement within 42 ps at both levels
+===  =============  =============  ============  ========  ====  ========  ===  ================  =====================================
