@@ -28,7 +28,7 @@ File                     Contents
 =======================  ==============================================================
 tb/amf_tb.sv             module ``amf_tb``: clocks, resets, lane and put/fence drivers,
                          port monitor, register host, the runs
-tb/amf_ref_model.sv      package ``amf_ref_model``: reference model and checker
+tb/amf_ref_model.sv      package ``amf_ref_model``: reference model, checker and cache model
 tb/amf_hm_model.sv       module ``amf_hm_model``: host memory for both memory ports
 tb/cells/                simulation model of the clock-gate cell, for own runs
 tools/sim.mk             make targets that build and run the bench
@@ -53,6 +53,10 @@ mix                TAS, FOR and reserved opcodes on a pool of 40 words, 12 of th
 misses             TAS and FOR of words that no earlier request used
 =================  ======================================================================
 
+Every request carries a random 16-bit tag and, outside the fence cases that
+name their initiator, a random initiator. A tag is not used again on its lane
+and initiator until the request is acknowledged.
+
 The put/fence driver plays the ordering engine. Before it raises
 ``pf_valid`` for a put, it writes the put's value into host memory, which
 may clear or set any bits. The random mixes also drive random reserved
@@ -67,7 +71,8 @@ random latency between a set minimum and maximum. Responses to one word
 leave in request order, and responses to different words in any order. It
 can hold request ready low, drop ready at random, leave gaps in its
 responses, and return a random error status (1 to 3) with a random old word,
-either at random or for the next requests to a chosen word. It counts the
+either at random or for the next requests to a chosen word. A word can be
+given a fixed latency, which spaces the responses of a directed case. It counts the
 requests to every word. It drops every request in flight while ``rst_n`` is
 low and keeps the word store. A memory request that changes while it waits
 for ready fails the run.
@@ -99,7 +104,22 @@ Ordering (interface spec. 6.1)  the old value equals a base value ORed with the 
                                 request was accepted where there is one.
 Test-and-set                    old value has bits 63:1 at 0
 Expected                        status and old value where the run states them
+Locality (interface spec. 8)    in the directed cache cases, status 0 or 1 as the cache model
+                                predicts it
+Latency (interface spec. 9)     every measured local hit in an idle filter acknowledged in
+                                cycle 8
+Hit rate (interface spec. 9)    at least 3,960 local acknowledges per 1,000 cycles in the
+                                storm window
 ==============================  =============================================================
+
+The cache model holds, for every slice, the valid ways with their words,
+the tree pseudo-LRU state of each set and the generation of each word's last
+summary insert. It follows the fill way choice and the update rule of section
+4.5 of the specification and the generations of section 4.6. A directed case
+applies each request to it in the order in which the slice sees it: a hit
+touches its way, and any other request fills. The model knows no false
+positive of the summary, so a case uses a negative word only where the
+summary holds a few words.
 
 Once a word has nothing in flight, its value in host memory becomes the base
 of later requests, so a stale cached word shows as an illegal old value. The
@@ -152,7 +172,8 @@ number of requests by status, memory requests, memory errors and completions.
    * - ``+test=workload_hit_storm``
      - 4,096 words (512 in each slice, two in each set) filled once, then
        every lane offers a FOR of set bits in every cycle for 1,700 cycles.
-       Every storm acknowledge must be local.
+       Every storm acknowledge must be local, and the hit rate figure must
+       reach 3,960.
      - R2, R11, R13
      - interface 3, 4.1, 8, spec 3.2, 4.6
      - ``FIGURE hit_rate_milli`` over the last 1,500 cycles,
@@ -163,9 +184,15 @@ number of requests by status, memory requests, memory errors and completions.
        Every TAS bit index answered locally or forwarded, with exact old
        values, a FOR of all bits, and a word above 2^32 words. Five words of
        one set and slice with exact old values, refilled in place after two
-       fences empty the summary, and a put against each of them.
+       fences empty the summary, and a put against each of them. Every
+       measured hit must take exactly 8 cycles. A replacement sweep over
+       every set of every slice, in two halves after a FLUSH at GENTH 1,023:
+       fills into free ways, four rounds of two hits, a fill and a check,
+       whose victims lie in ways 2, 1, 3 and 0, then random hits, refills
+       and new words, a burst of back-to-back hits in each slice, and a
+       final check. Every status comes from the cache model.
      -
-     - interface 1, 3, 8, spec 3.1
+     - interface 1, 3, 8, 9, spec 3.1, 4.5
      - ``FIGURE hit_latency_cycles``, the worst of 16 measured hits
    * - ``+test=all_miss``
      - 800 misses at 200 to 300 cycles of memory latency, request ready
@@ -190,7 +217,14 @@ number of requests by status, memory requests, memory errors and completions.
      - Puts against cached words, with requests in the cycle after the
        completion. Puts against outstanding forwarded requests, with and
        without a waiter. Puts 0 to 15 cycles after a miss to a slice whose
-       acknowledge queue is busy with hits. Fences with requests in flight,
+       acknowledge queue is busy with hits. Thirty-two forwarded misses that
+       fill the pending table of slice 0, a put of each word while its
+       request is outstanding, and a forwarded request of the word's bits
+       after each completion. Waiters behind forwarded requests of slice 0,
+       first on the odd entries, then behind an entry that frees early on
+       entry 0 and the even entries, each replayed and forwarded. In the
+       second table a put reaches each word while its waiter waits, and the
+       waiter's response must fill. Fences with requests in flight,
        in the same cycle and with none. Two fences of one initiator with a
        put and a fence behind them. Reserved types. Random puts and fences
        on a busy pool.
@@ -213,9 +247,13 @@ number of requests by status, memory requests, memory errors and completions.
        read-only addresses, a host that holds ``reg_req`` after
        ``reg_ack``. Counters after known traffic and during traffic. The
        summary generation switched by GENTH values 0, 1, 2, 3 and 512 and by
-       fences, with exact local and forwarded outcomes.
+       fences, with exact local and forwarded outcomes. Twenty-five rounds at
+       GENTH 4 in every slice: four new words filled and probed, then the
+       words of the round before probed once negative, which refills them in
+       the other generation, and probed again, each status from the cache
+       model.
      - R11
-     - interface 4.4, 5, spec 4.6
+     - interface 4.4, 5, 8, spec 4.6
      -
    * - ``+test=core_reset``
      - Core reset in mid-traffic for 24 cycles with ``reg_clk`` running, a
@@ -282,6 +320,10 @@ Model 6.1 full table response           ``hot_word`` (table of waiters)
 Model 6.2 put before its acknowledge    ``puts_fences`` (busy acknowledge queue, put delays)
 Put after an answered miss              ``puts_fences`` (put delays)
 Hit behind a fill                       ``hot_word`` (requests around a fill)
+Fill way and pseudo-LRU rule            ``hit_latency`` (replacement sweep)
+Summary generations and insert groups   ``registers`` (rounds at GENTH 4)
+Marked responses, every entry           ``puts_fences`` (full pending table)
+Waiters on every entry                  ``puts_fences`` (two tables of waiters)
 ======================================  =========================================================
 
 7 Running
@@ -321,11 +363,25 @@ The bench has the limits below.
   checks that status 2 comes only from unregistered addresses, status 3 only
   from reserved opcodes and error responses, and status 0 only with every
   bit set.
+* The bench cannot see which pending entry a request takes. The tables of
+  waiters place a waiter on every entry only if the slice takes the lowest
+  free entry, and the summary hash is not specified, so the rounds at GENTH 4
+  reach every insert group only by the number of words they insert.
+* In the second table of waiters, the response of a waiter must fill only
+  where the put was accepted at least 30 cycles before the acknowledge of the
+  forwarded request ahead of it. The run prints how many puts met that
+  margin, and the other probes have no expected status.
 * The completion bounds of reserved types (40 cycles), of fences with
   nothing to wait for (60 cycles) and of puts to idle words (100 to 200
   cycles) are the bench's choice, since the specification gives none.
 * The generation outcomes of ``registers`` assume that the summary has no
   false positive for the few words that it then holds.
+* Some faults show at the ports only as another false positive of the
+  summary, or not at all. A pseudo-LRU update by a put that hits is undone by
+  the fill that makes the set full again. Summary bits kept across a flush or
+  reset are cleared by the next two generation switches, before any cached
+  word may turn negative. A summary group clocked in every cycle sets extra
+  bits, which act only as false positives, and the hash is not specified.
 * Counter wrap at 2^32, GENTH values other than 0 to 3 and 512, and the
   independence of ``ing<p>_ready`` from ``ing<p>_valid`` are not checked.
 * Unknown values are caught only in the four-state runs. The hit-rate

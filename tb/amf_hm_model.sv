@@ -27,6 +27,7 @@ module amf_hm_model
   bit hold_ready_low  = 0;
   bit garble          = 0;
   int error_next[bit [ADDR_W-1:0]];
+  int latency_of[bit [ADDR_W-1:0]];
 
   // ---------------------------------------------------------------- contents and counts
   logic [WORD_W-1:0] words[bit [ADDR_W-1:0]];
@@ -58,6 +59,10 @@ module amf_hm_model
   function automatic void set_latency(int low, int high);
     latency_min = low;
     latency_max = high;
+  endfunction
+
+  function automatic void fix_latency(bit [ADDR_W-1:0] addr, int cycles);
+    latency_of[addr] = cycles;
   endfunction
 
   // ---------------------------------------------------------------- pending responses
@@ -107,7 +112,10 @@ module amf_hm_model
       poke(word.addr, reply.old_word | word.mask);
     end
 
-    reply.due = cycle + random_range(latency_min, latency_max);
+    if (latency_of.exists(word.addr))
+      reply.due = cycle + latency_of[word.addr];
+    else
+      reply.due = cycle + random_range(latency_min, latency_max);
     for (int index = 0; index < replies[port].size(); index++)
       if (replies[port][index].addr == word.addr && replies[port][index].due > reply.due)
         reply.due = replies[port][index].due;

@@ -785,4 +785,150 @@ package amf_ref_model;
 
   endclass
 
+  // ---------------------------------------------------------------- cache and summary
+  // Valid ways, tree pseudo-LRU state and summary generations of every
+  // slice. Directed runs apply each request's outcome in the order that the
+  // slice sees it. A word is positive only while its last insert lives, so
+  // the model knows no false positive of the summary.
+  class cache_model;
+
+    bit              valid[MAX_SLICES][256][4];
+    bit [ADDR_W-1:0] word_of[MAX_SLICES][256][4];
+    bit [2:0]        lru[MAX_SLICES][256];
+    bit              current[MAX_SLICES];
+    int              inserts[MAX_SLICES];
+    int              epoch[MAX_SLICES][2];
+    int              threshold;
+    bit [ADDR_W-1:0] evicted[MAX_SLICES][256];
+    bit              has_evicted[MAX_SLICES][256];
+
+    // generation and epoch of each word's last insert
+    bit              insert_generation[bit [ADDR_W-1:0]];
+    int              insert_epoch[bit [ADDR_W-1:0]];
+
+    function new();
+      threshold = 512;
+      flush();
+    endfunction
+
+    function void flush();
+      foreach (valid[slice, set, way])
+        valid[slice][set][way] = 0;
+      foreach (lru[slice, set]) begin
+        lru[slice][set]         = 3'd0;
+        has_evicted[slice][set] = 0;
+      end
+      foreach (current[slice]) begin
+        current[slice]  = 0;
+        inserts[slice]  = 0;
+        epoch[slice][0] = epoch[slice][0] + 1;
+        epoch[slice][1] = epoch[slice][1] + 1;
+      end
+    endfunction
+
+    function int find(bit [ADDR_W-1:0] addr);
+      int slice, set;
+      slice = slice_of(addr);
+      set   = addr[7:0];
+      for (int way = 0; way < 4; way++)
+        if (valid[slice][set][way] && word_of[slice][set][way] == addr)
+          return way;
+      return -1;
+    endfunction
+
+    function bit positive(bit [ADDR_W-1:0] addr);
+      int slice;
+      slice = slice_of(addr);
+      return insert_epoch.exists(addr) &&
+             insert_epoch[addr] == epoch[slice][insert_generation[addr]];
+    endfunction
+
+    // The three bits form a tree: bit 0 names the half of the victim, bit 1
+    // the victim in ways 0 and 1, bit 2 the victim in ways 2 and 3.
+    function int victim(int slice, int set);
+      bit [2:0] state;
+      state = lru[slice][set];
+      return state[0] ? (state[2] ? 3 : 2) : (state[1] ? 1 : 0);
+    endfunction
+
+    function void touch(int slice, int set, int way);
+      lru[slice][set][0] = !way[1];
+      if (way[1])
+        lru[slice][set][2] = !way[0];
+      else
+        lru[slice][set][1] = !way[0];
+    endfunction
+
+    function void switch_generation(int slice);
+      current[slice] = !current[slice];
+      epoch[slice][current[slice]]++;
+      inserts[slice] = 0;
+    endfunction
+
+    function void fence();
+      for (int slice = 0; slice < num_slices; slice++)
+        switch_generation(slice);
+    endfunction
+
+    function void insert(bit [ADDR_W-1:0] addr);
+      int slice;
+      slice                   = slice_of(addr);
+      insert_generation[addr] = current[slice];
+      insert_epoch[addr]      = epoch[slice][current[slice]];
+      inserts[slice]++;
+      if (inserts[slice] >= (threshold == 0 ? 1 : threshold))
+        switch_generation(slice);
+    endfunction
+
+    // the way that holds the word, else the lowest free way, else the victim
+    function int fill_way(bit [ADDR_W-1:0] addr);
+      int slice, set, way;
+      slice = slice_of(addr);
+      set   = addr[7:0];
+      way   = find(addr);
+      if (way >= 0)
+        return way;
+      for (way = 0; way < 4; way++)
+        if (!valid[slice][set][way])
+          return way;
+      return victim(slice, set);
+    endfunction
+
+    function void fill(bit [ADDR_W-1:0] addr);
+      int slice, set, way;
+      slice = slice_of(addr);
+      set   = addr[7:0];
+      way   = fill_way(addr);
+      if (valid[slice][set][way] && word_of[slice][set][way] != addr) begin
+        evicted[slice][set]     = word_of[slice][set][way];
+        has_evicted[slice][set] = 1;
+      end
+      valid[slice][set][way]   = 1;
+      word_of[slice][set][way] = addr;
+      touch(slice, set, way);
+      insert(addr);
+    endfunction
+
+    function void invalidate(bit [ADDR_W-1:0] addr);
+      int way;
+      way = find(addr);
+      if (way >= 0)
+        valid[slice_of(addr)][addr[7:0]][way] = 0;
+    endfunction
+
+    // Status of a request to a word that host memory holds as value, and
+    // the model after it. A hit touches its way, a forwarded request fills.
+    function int request(bit [ADDR_W-1:0] addr, bit [WORD_W-1:0] mask, bit [WORD_W-1:0] value);
+      int way;
+      way = find(addr);
+      if (way >= 0 && positive(addr) && (value & mask) == mask) begin
+        touch(slice_of(addr), addr[7:0], way);
+        return ST_LOCAL;
+      end
+      fill(addr);
+      return ST_FORWARDED;
+    endfunction
+
+  endclass
+
 endpackage

@@ -22,6 +22,9 @@ module amf_tb;
   localparam bit [ADDR_W-1:0] REWRITE_BASE  = 40'h00_4800_0000;
   localparam bit [ADDR_W-1:0] REWRITE_LIMIT = 40'h00_4800_00FF;
   localparam bit [ADDR_W-1:0] UNREG_BASE    = 40'h77_0000_0000;
+  localparam bit [ADDR_W-1:0] SWEEP_BASE    = 40'h00_3000_0000;
+  localparam bit [ADDR_W-1:0] ROUNDS_BASE   = 40'h00_3100_0000;
+  localparam bit [ADDR_W-1:0] TABLE_BASE    = 40'h00_3200_0000;
 
   localparam int REGION_MAIN    = 0;
   localparam int REGION_HIGH    = 1;
@@ -155,6 +158,7 @@ module amf_tb;
   );
 
   reference_model model = new();
+  cache_model     cache = new();
 
   // ---------------------------------------------------------------- lane state
   typedef struct {
@@ -169,7 +173,10 @@ module amf_tb;
   lane_item_t      lane_current[4];
   int              lane_generator[4]  = '{default: GEN_NONE};
   int              offer_per_mille[4] = '{default: 1000};
-  bit [TAG_W-1:0]  lane_tag[4]        = '{default: '0};
+  bit              tags_in_use[bit [21:0]];
+  bit [21:0]       last_key;
+  longint          ack_cycle_of[bit [21:0]];
+  longint          pf_accept_cycle_of[bit [19:0]];
   bit              garble             = 0;
 
   bit [ADDR_W-1:0] storm_words[$];
@@ -236,18 +243,25 @@ module amf_tb;
     return mask;
   endfunction
 
+  function automatic bit [INIT_W-1:0] random_initiator();
+    return INIT_W'(random_below(NUM_INITS));
+  endfunction
+
   function automatic ing_word_t make_word(int lane, bit [1:0] opcode, bit [INIT_W-1:0] initiator,
                                           bit [ADDR_W-1:0] addr, bit [WORD_W-1:0] operand);
     ing_word_t word;
     word.opcode    = opcode;
     word.initiator = initiator;
-    word.tag       = lane_tag[lane];
+    do
+      word.tag = TAG_W'(random64());
+    while (tags_in_use.exists({2'(lane), initiator, word.tag}));
+    tags_in_use[{2'(lane), initiator, word.tag}] = 1;
+    last_key = {2'(lane), initiator, word.tag};
     word.reserved  = garble ? 2'(random64()) : 2'd0;
     word.addr      = addr;
     word.operand   = operand;
     if (garble && opcode == OP_TAS)
       word.operand[WORD_W-1:6] = 58'(random64());
-    lane_tag[lane] = lane_tag[lane] + 1'b1;
     return word;
   endfunction
 
@@ -267,14 +281,14 @@ module amf_tb;
     draw = int'(random_below(1000));
     if (draw < unreg_per_mille) begin
       addr = UNREG_BASE + 40'(random_below(32'h0100_0000));
-      return plain_item(make_word(lane, random_below(2) ? OP_FOR : OP_TAS, 4'(lane), addr,
+      return plain_item(make_word(lane, random_below(2) ? OP_FOR : OP_TAS, random_initiator(), addr,
                                   sparse_mask()), ST_UNREG);
     end
     addr = storm_words[random_below(storm_words.size())];
     if (draw < unreg_per_mille + reserved_per_mille)
-      return plain_item(make_word(lane, 2'(2 + random_below(2)), 4'(lane), addr, random64()),
+      return plain_item(make_word(lane, 2'(2 + random_below(2)), random_initiator(), addr, random64()),
                         ST_ERROR);
-    return plain_item(make_word(lane, OP_FOR, 4'(lane), addr, set_bits_of(u_memory.peek(addr))),
+    return plain_item(make_word(lane, OP_FOR, random_initiator(), addr, set_bits_of(u_memory.peek(addr))),
                       storm_expect);
   endfunction
 
@@ -304,9 +318,9 @@ module amf_tb;
     fresh_next = fresh_next + 1'b1;
     misses_left--;
     if (random_below(2))
-      return plain_item(make_word(lane, OP_TAS, 4'(lane + 4), addr, 64'(random_below(64))),
+      return plain_item(make_word(lane, OP_TAS, random_initiator(), addr, 64'(random_below(64))),
                         ST_FORWARDED);
-    return plain_item(make_word(lane, OP_FOR, 4'(lane + 4), addr, sparse_mask()), ST_FORWARDED);
+    return plain_item(make_word(lane, OP_FOR, random_initiator(), addr, sparse_mask()), ST_FORWARDED);
   endfunction
 
   function automatic bit next_item(int lane, output lane_item_t item);
@@ -418,6 +432,8 @@ module amf_tb;
           if ($isunknown(ack_data[port]))
             fail($sformatf("unknown acknowledge data on port %0d: %h", port, ack_data[port]));
           record = model.ack(port, ack_data[port]);
+          tags_in_use.delete(ack_data[port][93:72]);
+          ack_cycle_of[ack_data[port][93:72]] = cycle;
           all_acks++;
           if (ack_data[port][95:94] == ST_LOCAL)
             local_acks++;
@@ -457,8 +473,10 @@ module amf_tb;
       end
 
       // put/fence transfer
-      if (pf_valid && pf_ready === 1'b1)
+      if (pf_valid && pf_ready === 1'b1) begin
         model.pf_accept(pf_current.word, pf_put, pf_current.done_within);
+        pf_accept_cycle_of[{pf_current.word.initiator, pf_current.word.tag}] = cycle;
+      end
 
       if (rst_n !== 1'b1 && reset_low_edges == 1) begin
         model.core_reset();
@@ -720,13 +738,13 @@ module amf_tb;
   task automatic send_for(input int lane, input bit [ADDR_W-1:0] addr, input bit [WORD_W-1:0] mask,
                           input int expect_status = ANY_STATUS, input bit expect_old_valid = 0,
                           input bit [WORD_W-1:0] expect_old = 0);
-    send(lane, OP_FOR, 4'(lane), addr, mask, expect_status, expect_old_valid, expect_old);
+    send(lane, OP_FOR, random_initiator(), addr, mask, expect_status, expect_old_valid, expect_old);
   endtask
 
   task automatic send_tas(input int lane, input bit [ADDR_W-1:0] addr, input int index,
                           input int expect_status = ANY_STATUS, input bit expect_old_valid = 0,
                           input bit expect_old = 0);
-    send(lane, OP_TAS, 4'(lane), addr, 64'(index), expect_status, expect_old_valid, {63'd0, expect_old});
+    send(lane, OP_TAS, random_initiator(), addr, 64'(index), expect_status, expect_old_valid, {63'd0, expect_old});
   endtask
 
   // known word into the cache
@@ -877,6 +895,12 @@ module amf_tb;
   // ---------------------------------------------------------------- tests
 
   // ---------------------------------------------------------------- hit latency and datapath
+  // A local hit in an idle filter is acknowledged in cycle 8.
+  function automatic void check_hit_latency(int lane);
+    if (model.last_latency != 8)
+      fail($sformatf("local hit on lane %0d acknowledged in cycle %0d, 8 expected", lane, model.last_latency));
+  endfunction
+
   task automatic test_hit_latency();
     bit [ADDR_W-1:0] words[4];
     bit [WORD_W-1:0] value;
@@ -894,19 +918,19 @@ module amf_tb;
     worst = 0;
     for (int lane = 0; lane < 4; lane++) begin
       wait_cycles(12);
-      send(lane, OP_FOR, 4'(lane), words[lane], set_bits_of(value), ST_LOCAL, 1, value, 1);
+      send(lane, OP_FOR, random_initiator(), words[lane], set_bits_of(value), ST_LOCAL, 1, value, 1);
       wait_quiet();
+      check_hit_latency(lane);
       if (model.last_latency > worst)
         worst = model.last_latency;
       wait_cycles(12);
-      send(lane, OP_TAS, 4'(lane), words[3 - lane], 64'(set_bit_of(value)), ST_LOCAL, 1, 64'd1, 1);
+      send(lane, OP_TAS, random_initiator(), words[3 - lane], 64'(set_bit_of(value)), ST_LOCAL, 1, 64'd1, 1);
       wait_quiet();
+      check_hit_latency(lane);
       if (model.last_latency > worst)
         worst = model.last_latency;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
-    if (worst > 8)
-      fail($sformatf("local hit took %0d cycles, at most 8 allowed", worst));
 
     // every bit index
     for (int round = 0; round < 16; round++) begin
@@ -940,11 +964,10 @@ module amf_tb;
     for (int slice = 0; slice < num_slices; slice++) begin
       bit [ADDR_W-1:0] word;
       word = slice_word(POOL_BASE + 40'h800, slice, 3 + slice);
-      send(slice % 4, OP_FOR, 4'(slice), word, set_bits_of(u_memory.peek(word)), ST_LOCAL, 1,
+      send(slice % 4, OP_FOR, random_initiator(), word, set_bits_of(u_memory.peek(word)), ST_LOCAL, 1,
            u_memory.peek(word), 1);
       wait_quiet();
-      if (model.last_latency > 8)
-        fail($sformatf("local hit in slice %0d took %0d cycles", slice, model.last_latency));
+      check_hit_latency(slice % 4);
     end
     send_tas(2, HIGH_BASE + 40'h77, 15, ST_LOCAL, 1, 1);
     wait_quiet();
@@ -988,7 +1011,132 @@ module amf_tb;
       send_tas(way % 4, word, index, ST_FORWARDED, 1, 0);
       wait_quiet();
     end
+
+    test_replacement();
     check_counters();
+  endtask
+
+
+  // ---------------------------------------------------------------- replacement sweep
+  // Each step sends one request to every set under test, so the order of
+  // the accesses of a set is known and the cache model gives each status.
+  localparam int SWEEP_NEW     = 0;
+  localparam int SWEEP_WAY     = 1;
+  localparam int SWEEP_RANDOM  = 2;
+  localparam int SWEEP_HIT_ANY = 3;
+  localparam int SWEEP_CHECK   = 4;
+
+  int sweep_next[MAX_SLICES][256];
+
+  // A mask of set bits gives a hit where the word is cached and positive,
+  // else the mask holds a clear bit too.
+  task automatic cache_request(input int lane, input bit [ADDR_W-1:0] addr, input bit set_only,
+                               input bit negative_allowed = 0);
+    bit [WORD_W-1:0] value, mask;
+    int              status;
+    value = u_memory.peek(addr);
+    mask  = set_bits_of(value);
+    if (!set_only && ~value != 0)
+      mask |= 64'd1 << clear_bit_of(value);
+    if (!negative_allowed && cache.find(addr) >= 0 && !cache.positive(addr))
+      fail($sformatf("bench error: cached word %h has left the summary", addr));
+    status = cache.request(addr, mask, value);
+    if (mask != 0 && mask == (mask & -mask) && random_below(2))
+      send(lane, OP_TAS, random_initiator(), addr, 64'($clog2(mask)), status, 1, {63'd0, |(value & mask)});
+    else
+      send_for(lane, addr, mask, status, 1, value);
+  endtask
+
+  function automatic int random_valid_way(int slice, int set);
+    int ways[$];
+    for (int way = 0; way < 4; way++)
+      if (cache.valid[slice][set][way])
+        ways.push_back(way);
+    if (ways.size() == 0)
+      return -1;
+    return ways[random_below(ways.size())];
+  endfunction
+
+  task automatic sweep_request(input int lane, input int slice, input int set, input int kind, input int way);
+    bit [ADDR_W-1:0] addr;
+    int              draw;
+    draw = (kind == SWEEP_RANDOM) ? int'(random_below(8)) : 0;
+    if (kind == SWEEP_HIT_ANY || (kind == SWEEP_RANDOM && draw < 5))
+      way = random_valid_way(slice, set);
+    if (kind == SWEEP_RANDOM && draw == 5 && cache.has_evicted[slice][set]) begin
+      cache_request(lane, cache.evicted[slice][set], 0);
+    end else if (kind == SWEEP_NEW || (kind == SWEEP_RANDOM && draw >= 5) || way < 0) begin
+      addr = slice_word(SWEEP_BASE, slice, sweep_next[slice][set] * 256 + set);
+      sweep_next[slice][set]++;
+      cache_request(lane, addr, 0);
+    end else begin
+      if (!cache.valid[slice][set][way])
+        fail($sformatf("bench error: way %0d of set %0d in slice %0d is empty", way, set, slice));
+      cache_request(lane, cache.word_of[slice][set][way], kind != SWEEP_RANDOM || draw < 4);
+    end
+  endtask
+
+  // Requests go round the slices, or slice by slice to give each slice
+  // back-to-back hits. A check step sends hits in ways 0 to 3 of a set from
+  // one lane, which keeps their order.
+  task automatic sweep_step(input int first_set, input int sets, input int kind, input int way = 0,
+                            input bit by_slice = 0);
+    int order;
+    order = 0;
+    if (by_slice) begin
+      for (int slice = 0; slice < num_slices; slice++)
+        for (int set = first_set; set < first_set + sets; set++)
+          sweep_request(order++ % 4, slice, set, kind, way);
+    end else if (kind == SWEEP_CHECK) begin
+      for (int set = first_set; set < first_set + sets; set++)
+        for (int slice = 0; slice < num_slices; slice++) begin
+          for (int check_way = 0; check_way < 4; check_way++)
+            sweep_request(order % 4, slice, set, SWEEP_WAY, check_way);
+          order++;
+        end
+    end else begin
+      for (int set = first_set; set < first_set + sets; set++)
+        for (int slice = 0; slice < num_slices; slice++)
+          sweep_request(order++ % 4, slice, set, kind, way);
+    end
+    wait_quiet();
+  endtask
+
+  // Fills into free ways 0 to 3, then four rounds of two hits, a fill and
+  // a check. The hits in ways 0 and 1, 0 and 2, 2 and 1, and 3 and 2 leave
+  // victims in ways 2, 1, 3 and 0, and the check after each fill shows a
+  // wrong victim before later fills hide it. Random steps, a burst and a
+  // check follow. At most 16 fills a set stay below two generations of
+  // 1,023 inserts, so every cached word is positive.
+  task automatic replacement_sweep(input int first_set, input int sets);
+    int hits[4][2];
+    hits = '{'{0, 1}, '{0, 2}, '{2, 1}, '{3, 2}};
+    reg_write_word(REG_FLUSH, 32'h1);
+    cache.flush();
+    for (int step = 0; step < 4; step++)
+      sweep_step(first_set, sets, SWEEP_NEW);
+    for (int round = 0; round < 4; round++) begin
+      sweep_step(first_set, sets, SWEEP_WAY, hits[round][0]);
+      sweep_step(first_set, sets, SWEEP_WAY, hits[round][1]);
+      sweep_step(first_set, sets, SWEEP_NEW);
+      sweep_step(first_set, sets, SWEEP_CHECK);
+    end
+    for (int step = 0; step < 4; step++)
+      sweep_step(first_set, sets, SWEEP_RANDOM);
+    sweep_step(first_set, sets, SWEEP_HIT_ANY, 0, 1);
+    sweep_step(first_set, sets, SWEEP_CHECK);
+  endtask
+
+  task automatic test_replacement();
+    u_memory.set_latency(4, 12);
+    reg_write_word(REG_GENTH, 32'd1023);
+    cache.threshold = 1023;
+    foreach (sweep_next[slice, set])
+      sweep_next[slice][set] = 0;
+    replacement_sweep(0, 128);
+    replacement_sweep(128, 128);
+    reg_write_word(REG_GENTH, 32'd512);
+    cache.threshold = 512;
   endtask
 
   // ---------------------------------------------------------------- hit storm
@@ -1019,6 +1167,9 @@ module amf_tb;
     $display("FIGURE storm_from_ns %0.1f", start_ns);
     $display("FIGURE storm_to_ns %0.1f", $realtime);
     $display("FIGURE hit_rate_milli %0d", window_local * 1000 / (cycle - start_cycle));
+    if (window_local * 1000 / (cycle - start_cycle) < 3960)
+      fail($sformatf("hit rate of %0d local acknowledges per 1,000 cycles, at least 3,960 expected",
+                     window_local * 1000 / (cycle - start_cycle)));
     stop_generators();
     wait_quiet();
     check_counters();
@@ -1289,6 +1440,11 @@ module amf_tb;
     send_tas(1, POOL_BASE + 40'h6500, 2, ST_FORWARDED, 1, 0);
     wait_quiet();
 
+    // pending table of slice 0
+    u_memory.set_latency(5, 20);
+    puts_on_full_table();
+    waiters_on_every_entry();
+
     // random puts and fences
     u_memory.set_latency(5, 80);
     make_mix_pool();
@@ -1302,6 +1458,138 @@ module amf_tb;
     stop_generators();
     wait_quiet();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------- pending table
+  // Words of slice 0 in distinct sets. One lane sends them, so the slice
+  // takes its entries in the order of the requests.
+  function automatic bit [ADDR_W-1:0] table_word(int round, int index);
+    return slice_word(TABLE_BASE, 0, round * 256 + index * 5);
+  endfunction
+
+  task automatic wait_memory_requests(input int unsigned since, input int count);
+    int waited;
+    waited = 0;
+    while (u_memory.requests_total - since < count) begin
+      wait_cycles(1);
+      if (++waited > 5000) begin
+        fail($sformatf("%0d of %0d memory requests sent", u_memory.requests_total - since, count));
+        break;
+      end
+    end
+  endtask
+
+  // Thirty-two forwarded misses fill the table, and a put of each word
+  // reaches it while its request is outstanding, the responses 40 cycles
+  // apart. A marked response does not fill, so the word's bits are
+  // forwarded after the put.
+  task automatic puts_on_full_table();
+    bit [ADDR_W-1:0] words[32];
+    bit [WORD_W-1:0] masks[32], kept[32];
+    bit [19:0]       keys[32];
+    int unsigned     requests_then;
+    requests_then = u_memory.requests_total;
+    for (int index = 0; index < 32; index++) begin
+      words[index] = table_word(0, index);
+      masks[index] = sparse_mask();
+      kept[index]  = random64() & ~masks[index];
+      u_memory.fix_latency(words[index], 300 + 40 * index);
+      send_for(0, words[index], masks[index], ST_FORWARDED, 1, u_memory.peek(words[index]));
+    end
+    wait_memory_requests(requests_then, 32);
+    u_memory.latency_of.delete();
+    for (int index = 0; index < 32; index++)
+      send_pf(PF_PUT, 4'd9, words[index], kept[index], -1, keys[index]);
+    for (int index = 0; index < 32; index++) begin
+      wait_pf(keys[index]);
+      send_for(1 + index % 3, words[index], masks[index], ST_FORWARDED, 1, kept[index]);
+    end
+    wait_quiet();
+  endtask
+
+  // A forwarded request and a waiter of its word whose bits the response
+  // does not set, so the waiter is replayed and forwarded.
+  task automatic waiter_pair(input bit [ADDR_W-1:0] addr, input int latency,
+                             output bit [WORD_W-1:0] value, output bit [WORD_W-1:0] first_mask,
+                             output bit [WORD_W-1:0] waiter_mask, output bit [21:0] first_key,
+                             input bit put_follows = 0);
+    value       = random64() & 64'h00FF_FFFF_FFFF_FFFF;
+    first_mask  = (sparse_mask() & 64'h00FF_FFFF_FFFF_FFFF) | 64'h1;
+    waiter_mask = 64'h0100_0000_0000_0000 << random_below(8);
+    u_memory.poke(addr, value);
+    u_memory.fix_latency(addr, latency);
+    send_for(0, addr, first_mask, ST_FORWARDED, 1, value);
+    first_key = last_key;
+    send_for(0, addr, waiter_mask, ST_FORWARDED, !put_follows, value | first_mask);
+  endtask
+
+  // Waiters take the odd entries, then, behind a first entry that frees
+  // early, entry 0 and the even entries. In the second table every word
+  // but the first and the last gets a put while its waiter waits, after
+  // the first waiter was replayed. A waiter is not marked, so its response
+  // fills, unless the put came too late to be sure of it.
+  task automatic waiters_on_every_entry();
+    bit [ADDR_W-1:0] words[16], addr;
+    bit [WORD_W-1:0] values[16], first_masks[16], waiter_masks[16], kept[16], extra_mask;
+    bit [21:0]       first_keys[16];
+    bit [19:0]       put_keys[16];
+    int unsigned     requests_then;
+    int              sure;
+
+    // odd entries
+    requests_then = u_memory.requests_total;
+    for (int index = 0; index < 16; index++) begin
+      words[index] = table_word(1, index);
+      waiter_pair(words[index], 150 + 10 * index, values[index], first_masks[index], waiter_masks[index],
+                  first_keys[index]);
+    end
+    wait_memory_requests(requests_then, 16);
+    u_memory.latency_of.delete();
+    wait_quiet();
+    for (int index = 0; index < 16; index++)
+      send_for(1 + index % 3, words[index], waiter_masks[index], ST_LOCAL, 1,
+               values[index] | first_masks[index] | waiter_masks[index]);
+    wait_quiet();
+
+    // entry 0 and even entries
+    requests_then = u_memory.requests_total;
+    addr = table_word(2, 31);
+    u_memory.fix_latency(addr, 20);
+    send_for(0, addr, sparse_mask(), ST_FORWARDED, 1, u_memory.peek(addr));
+    words[0] = table_word(2, 0);
+    waiter_pair(words[0], 250, values[0], first_masks[0], waiter_masks[0], first_keys[0]);
+    wait_cycles(100);
+
+    // another bit of the top byte, behind the first waiter
+    extra_mask = 64'h0100_0000_0000_0000 << ((random_below(7) + 1 + $clog2(waiter_masks[0]) - 56) % 8);
+    send_for(0, words[0], extra_mask, ST_FORWARDED, 1, values[0] | first_masks[0] | waiter_masks[0]);
+    for (int index = 1; index < 16; index++) begin
+      words[index] = table_word(2, index);
+      waiter_pair(words[index], 300 + 40 * index, values[index], first_masks[index], waiter_masks[index],
+                  first_keys[index], index < 15);
+    end
+    wait_memory_requests(requests_then, 17);
+    u_memory.latency_of.delete();
+    for (int index = 1; index < 15; index++) begin
+      kept[index] = random64() & 64'h00FF_FFFF_FFFF_FFFF;
+      send_pf(PF_PUT, 4'd9, words[index], kept[index], -1, put_keys[index]);
+    end
+    wait_quiet();
+
+    sure = 0;
+    send_for(1, words[0], waiter_masks[0] | extra_mask, ST_LOCAL, 1,
+             values[0] | first_masks[0] | waiter_masks[0] | extra_mask);
+    send_for(2, words[15], waiter_masks[15], ST_LOCAL, 1, values[15] | first_masks[15] | waiter_masks[15]);
+    for (int index = 1; index < 15; index++) begin
+      if (pf_accept_cycle_of[put_keys[index]] + 30 < ack_cycle_of[first_keys[index]]) begin
+        sure++;
+        send_for(1 + index % 3, words[index], waiter_masks[index], ST_LOCAL, 1, kept[index] | waiter_masks[index]);
+      end else begin
+        send_for(1 + index % 3, words[index], waiter_masks[index]);
+      end
+    end
+    wait_quiet();
+    $display("waiters: %0d of 14 puts reached their word 30 cycles before its response", sure);
   endtask
 
   function automatic bit [ADDR_W-1:0] fresh_word();
@@ -1547,6 +1835,7 @@ module amf_tb;
 
     // summary generations
     check_generations();
+    generation_rounds(25);
 
     // counters during traffic
     warm_words(256, STORM_BASE);
@@ -1618,6 +1907,41 @@ module amf_tb;
     wait_quiet();
     wait_cycles(10);
     probe_slice(6, 40, ST_FORWARDED);
+  endtask
+
+  // Rounds of four fills a slice at GENTH 4, so that each batch of fills
+  // lands in one generation. New words are probed while positive, and the
+  // words of the round before once their generation is cleared, which
+  // refills them, and again after the refill.
+  task automatic generation_batch(input bit [ADDR_W-1:0] words[MAX_SLICES][4], input bit set_only);
+    for (int index = 0; index < 4; index++)
+      for (int slice = 0; slice < num_slices; slice++)
+        cache_request((index * num_slices + slice) % 4, words[slice][index], set_only, 1);
+    wait_quiet();
+  endtask
+
+  task automatic generation_rounds(input int rounds);
+    bit [ADDR_W-1:0] fresh[MAX_SLICES][4];
+    bit [ADDR_W-1:0] previous[MAX_SLICES][4];
+    u_memory.set_latency(4, 12);
+    reg_write_word(REG_GENTH, 32'd4);
+    cache.threshold = 4;
+    reg_write_word(REG_FLUSH, 32'h1);
+    cache.flush();
+    for (int round = 0; round < rounds; round++) begin
+      for (int slice = 0; slice < num_slices; slice++)
+        for (int index = 0; index < 4; index++)
+          fresh[slice][index] = slice_word(ROUNDS_BASE, slice, round * 4 + index);
+      generation_batch(fresh, 0);
+      generation_batch(fresh, 1);
+      if (round > 0) begin
+        generation_batch(previous, 1);
+        generation_batch(previous, 1);
+      end
+      previous = fresh;
+    end
+    reg_write_word(REG_GENTH, 32'd512);
+    cache.threshold = 512;
   endtask
 
   // ---------------------------------------------------------------- core reset
