@@ -19,4 +19,5 @@ r03  ``amf_slice``  placement      -28.3         -29.6     -     -         -    
 r04  models         model check    -             -         -     -         -    -                 admission rule, put completion
 r05  ``amf_top``    bench          -             -         -     -         -    -                 three input-buffer credits
 r06  both           placement      +45.0 / -0.3  0 / -0.3  -     -         -    5,129 / 19,320    placement within 42 ps at both levels
+r07  both           mutants        -             -         -     -         -    -                 bench predicts local answers
 ===  =============  =============  ============  ========  ====  ========  ===  ================  =====================================

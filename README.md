@@ -27,8 +27,9 @@ macros' typical-only timing views are estimates.
 | Setup and hold, SS and FF, 5% OCV, func and shift, routed | met | not yet run | |
 | SLVT share of cells, after placement | at most 35% | slice 8.5%, top 17.9% | r06 |
 | Static IR drop at 1.25 times hit-storm power | 3% per rail (slice 0.8%, top 1.6% at measured power) | not yet run | |
-| Sustained hit rate, eight slices | at least 3,960 a 1,000 cycles | 3,994 | r05 |
-| Local-hit latency | at most 8 cycles | 8 | r05 |
+| Sustained hit rate, eight slices | at least 3,960 a 1,000 cycles | 3,989 | r07 |
+| Local-hit latency | at most 8 cycles | 8 | r07 |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control logic | passed | r07 |
 | Slice start utilization | 63% | 63.0% | r06 |
 | Plain channels between slices | at most 12 um | 11.90 um | r02 |
 | Cells, eight slices and top, at synthesis | about 290,000 planned | 290,000 | r06 |
@@ -42,10 +43,11 @@ twelve runs, the constraints of both levels and modes, synthesis with the
 placed netlists proved equal to the RTL, the floorplans, power grids, scan
 swap and placement of both levels, and the CI sequence.
 
+The bench passes the sign-off command's bench and mutant checks at both
+levels (runs r05 and r07); the survivors of the draw are listed in run r07.
 Open, as signoff/pending lists: the top's placed setup slack of -0.3 ps
-before the clock tree, and the mutant check of the bench at both levels
-(see runs/ for the latest figures). Not yet run: scan stitching, clock
-trees, routing, GDS, IR analysis and the whole sign-off runs. The top is
+before the clock tree. Not yet run: coverage, scan stitching, clock trees,
+routing, GDS, IR analysis and the whole sign-off runs. The top is
 timed against the slice's placed timing view, whose input arcs allow later
 arrivals than the slice's own input budgets; flat timing across both levels
 has not been run.
