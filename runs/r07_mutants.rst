@@ -21,8 +21,8 @@ an idle-hit latency of 8 cycles.
 Level             All, before    All, after     Control,        Control,
                                                 before          after
 ================  =============  =============  ==============  ==============
-``amf_top``       23 of 30       passed         passed          passed
-``amf_slice``     25 of 30       passed         13 of 20        passed
+``amf_top``       23 of 30       26 of 30       passed          19 of 20
+``amf_slice``     25 of 30       28 of 30       13 of 20        18 of 20
 ================  =============  =============  ==============  ==============
 
 Before, most survivors changed only which requests were answered locally:
@@ -35,28 +35,29 @@ the local-answer rule, and the bench checks both.
 3 Survivors left
 ================
 
-The survivors of the passing draws are listed below, each with the likely
-reason it survives. The reasons come from reading the change against the
-specification and were not confirmed by a run of their own. Those that are
-not invisible at the ports are weaknesses of the bench.
+The survivors of the passing draws are listed below, each with the reason it
+survives. The reasons come from reading the change against the RTL and the
+specification, and were not confirmed by a run of their own.
 
-=========  ========  ===============================================================
-Level      Number    Change, and why it survives
-=========  ========  ===============================================================
-top        5         a clock gate's test enable inverted: the Bloom group is clocked
-                     every cycle, and its flops hold their value without the gate
-top        8         the Bloom clear on reset and flush stuck at 0 in one slice: the
-                     valid flops still clear, so a stale summary bit only adds a
-                     lookup that misses
-top        13        one bit of replay queue entry 28 of slice 2 inverted: not reached,
-                     since no run queues 29 replays in that slice at once
-top        16        the memory-request credit counter starts at 1 in slice 0: fewer
-                     memory requests in flight, no change of outcome
-top        107       a Bloom group clock enable stuck at 1: the gate always opens, and
-                     the flops hold their value
-slice      19, 23    a set's pseudo-LRU state written on every S2 slot of its set:
-                     not reached with the needed access order
-slice      94        pseudo-LRU touched by a put or a marked request's hit: not reached
-slice      109       a waiter link of entry 16 no longer keeps its put mark: not
-                     reached with a put against a chained waiter in entry 16
-=========  ========  ===============================================================
+=========  ============  ===============================================================
+Level      Number        Change, and why it survives
+=========  ============  ===============================================================
+slice      19, 23, 94    an extra pseudo-LRU update when a put hits: it sets only the
+                         bits on the put's own way, which the fill that makes the set
+                         full again rewrites before a victim is chosen
+slice      109           the link condition of entry 16's put mark: a link and a mark
+                         never fall in the same cycle
+top        5, 107        a Bloom group's clock gate always open: only extra summary
+                         positives, and the specification leaves the hash open, so no
+                         exact test exists
+top        8             the Bloom clear on reset and flush stuck at 0 in one slice: the
+                         stale bits are cleared by the next two generation switches,
+                         before any cached word may turn negative
+top        16            the memory-request credit counter starts at 1 in slice 0: fewer
+                         memory requests in flight, and the specification gives no
+                         figure for misses
+top        13            one bit of replay queue entry 28 of slice 2 inverted: caught in
+                         the first draw, probably by a random run whose traffic changed
+                         with random tags; it needs 29 ready replays in that slice, a
+                         weakness of the bench
+=========  ============  ===============================================================
