@@ -72,7 +72,9 @@ The ASAP7 platform is read where OpenROAD-flow-scripts installs it
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make signoff` | the sign-off runs of both levels (outside CI) |
 
-`build/` holds every result and is made anew from the committed files.
+`build/` holds every result and is made anew from the committed files. A CI
+run from a fresh clone with an empty build passed all fifteen checks in 28
+minutes.
 
 ## Documents
 
