@@ -147,16 +147,25 @@ Layer  Use                    Width     Spacing     Pitch     Offset    Vias
 M1     rails on the rows      0.018                 0.54                to M2
 M2     rails on the rows      0.018                 0.54                to M5
 M5     straps over logic      0.120     0.072       10.8      2.70      to M6
-M5     straps over macros     0.120     0.072       4.32      1.08      to the macros' M4, to M6
-M6     straps, supply pins    0.288     0.096       10.8      2.70
+M5     straps over macros     0.312     0.072       2.16      0.54      to the macros' M4, to M6
+M6     straps, supply pins    0.288     0.096       5.4       2.70
 =====  =====================  ========  ==========  ========  ========  =========================
 
-A pair of M5 straps covers about 8 of the 225 M5 tracks of a pitch over the
-logic (4%), and a pair of M6 straps about 15 of its 169 M6 tracks (9%). Over
-the macros the finer M5 pitch takes about 8 of 90 tracks, where M5 carries
-little signal, since the macro buses cross the columns on M6. These pitches
-are a moderate start. The static drop at 1.25 times the hit-storm power will
-set them, against the slice's limit of 0.8% at the measured power.
+The vias onto the macros' M4 supply pins take the pins' height, 0.096 um,
+from the via generator. That is four times the least M4 width, and the deck
+bars an M4 shape whose vertical width is an even multiple of it (rule
+M4.W.3). The power stage therefore draws each such via again with its M4
+shape cut back by 0.024 um at the top, to 0.072 um: the edges stay on the
+M4 grid and the cuts keep 0.012 um of M4 above them, where rule V4.M4.EN.1
+asks for 0.011 um. The stage stops if a redrawn via would keep less. Run
+r18 redrew 5,388 vias of one kind in the slice.
+
+From the pitches, a pair of M5 straps covers about 8 of the 225 M5 tracks of
+a pitch over the logic (4%), and a pair of M6 straps about 15 of the 84 M6
+tracks of its pitch (18%). Over the macros a pair of the wider M5 straps
+takes about 16 of 45 tracks, where M5 carries little signal, since the macro
+buses cross the columns on M6. The static drop at 1.25 times the hit-storm
+power sets these pitches, against the slice's limit of 0.8% at the measured power.
 
 6 Taps and keep-outs
 ====================

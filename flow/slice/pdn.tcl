@@ -36,6 +36,69 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# ------------------------------------------------ M4 shapes of the vias
+# The deck bars an M4 shape whose vertical width is an even multiple of the
+# least width (rule M4.W.3). pdngen gives the vias onto the macros' M4
+# supply pins the pins' own height, 0.096 um, four times that width. Each
+# such via is drawn again with its M4 shape cut back by one least width at
+# the top, which keeps its edges on the M4 grid; the cuts must stay
+# enclosed by at least m4_via_enclosure.
+set block    [ord::get_db_block]
+set m4_layer [[ord::get_db_tech] findLayer M4]
+set least    [$m4_layer getWidth]
+set margin   [expr {round($m4_via_enclosure * [$block getDbUnitsPerMicron])}]
+set redrawn  [dict create]
+foreach via [$block getVias] {
+  set m4_box {}
+  set cut_top {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq $m4_layer} {
+      set m4_box $box
+    } elseif {[$layer getType] eq "CUT" && [$layer getName] eq "V4"} {
+      set top [$box yMax]
+      set cut_top [expr {$cut_top eq {} ? $top : max($cut_top, $top)}]
+    }
+  }
+  if {$m4_box eq {}} {
+    continue
+  }
+  set height [expr {[$m4_box yMax] - [$m4_box yMin]}]
+  if {$height % (2 * $least) != 0} {
+    continue
+  }
+  set new_top [expr {[$m4_box yMax] - $least}]
+  if {$cut_top ne {} && $new_top - $cut_top < $margin} {
+    error "pdn: via [$via getName] keeps [expr {$new_top - $cut_top}] dbu of M4 over its cuts, less than $margin"
+  }
+  set copy [odb::dbVia_create $block "[$via getName]_m4"]
+  foreach box [$via getBoxes] {
+    set y1 [expr {$box eq $m4_box ? $new_top : [$box yMax]}]
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $y1
+  }
+  dict set redrawn [$via getName] $copy
+}
+set replaced 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || $via eq {} || ![dict exists $redrawn [$via getName]]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [dict get $redrawn [$via getName]] $x $y $shape
+      incr replaced
+    }
+  }
+}
+puts "pdn: [dict size $redrawn] via kinds and $replaced vias redrawn for rule M4.W.3"
+
 # ------------------------------------------------ checks and save
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -70,6 +70,8 @@ set macro_m5_width    0.312
 set macro_m5_spacing  0.072
 set macro_m5_pitch    2.16
 set macro_m5_offset   0.54
+# Least M4 over the V4 cuts of a redrawn via (rule V4.M4.EN.1).
+set m4_via_enclosure 0.011
 
 # ------------------------------------------------ scan
 set scan_enable_port  scan_en
