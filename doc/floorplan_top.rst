@@ -159,19 +159,22 @@ column or row is kept only where its pad lies inside the die.
 ==========  =========================  ==============  =======
 Net         Column centres x (um)      Rows y (um)     Bumps
 ==========  =========================  ==============  =======
-VDD         25, 125, 225, 325          25 to 475       40
-VSS         75, 175, 275               25 to 475       30
+VDD         25, 125, 225, 325          25 to 525       44
+VSS         75, 175, 275               25 to 525       33
 ==========  =========================  ==============  =======
 
 The power stage writes the bump centres to ``reports/bumps.csv`` in the build
-folder of the top, one row for each bump, for use as the supply sources of
-the drop analysis.
+folder of the top, one row for each bump. The supply pins of the top are the
+bump pads themselves: at each bump, the pieces of the M9 straps under the
+16 um square of its pad, five or more of them (the stage stops otherwise).
+The drop analysis therefore feeds each net at its bumps only, as the
+architecture's power grid section has it, and not along whole straps.
 
 5.2 Grid
 --------
 
-The grid is listed below. Offsets are those of the first strap's centre line
-from the die's lower-left corner.
+The grid is listed below. Offsets are those of a strap's centre line from
+the core's lower-left corner.
 
 =====  ==========  ===========  ===========  ==========  =========================
 Layer  Direction   Width (um)   Pitch (um)   Offset      Use
@@ -179,14 +182,32 @@ Layer  Direction   Width (um)   Pitch (um)   Offset      Use
 M1     horizontal  0.018        rows         rows        rails of the strips and
                                                          the spine
 M2     horizontal  0.018        rows         rows        rails over the M1 rails
-M7     vertical    0.544        10.24        2.08        straps over the whole
-                                                         core, VDD and VSS 5.12 apart
-M8     horizontal  1.6          10.0         3.08        straps across the core,
-                                                         VDD and VSS 5.0 apart
-M9     vertical    1.6          4.0          19.0        four straps under each
-                                                         bump column, at -6, -2,
-                                                         +2 and +6 um of its centre
+M7     vertical    0.544        10.24        2.93        VDD and VSS in pairs,
+                                                         0.256 um apart
+M8     horizontal  1.9          6.0          2.0         straps across the core,
+                                                         VDD and VSS 3.0 apart
+M9     vertical    1.9          3.0          regions     all straps of one region
+                                                         on its column's net
 =====  ==========  ===========  ===========  ==========  =========================
+
+M9 carries nothing but supply, so it is split into one region for each bump
+column and filled with straps at 3.0 um (1.1 um apart). The bounds between
+the regions lie at x = 60, 92, 150, 200, 250 and 316 um (the settings'
+``m9_bounds``), so the regions are, from the left, VDD 1 to 60, VSS 60 to
+92, VDD 92 to 150, VSS 150 to 200, VDD 200 to 250, VSS 250 to 316 and VDD
+316 to 376 um. M9 spreads the current along the columns between the bumps;
+across the die only M8 carries it, so M8 takes as much copper as its rules
+allow at a gap of 1.1 um (width at most 2.0 um, and 1.0 um between wide
+straps). The narrow VSS region at x = 75 um brings VDD's M9 within 16 um of
+the west slices' midline, and the VSS region at x = 275 um reaches to 316 um,
+past the east slices' midline at 301.6 um.
+
+The drop analysis of sign-off draws a slice's current from the midpoint of
+each of its M6 supply pins, so the slices' midlines carry all of it. The M7
+straps therefore come in VDD and VSS pairs, and the power stage sets their
+offset from the slices' midlines: each midline then lies within 0.26 um of a
+pair's centre (run r18). The pairs take no more M7 tracks than straps 5.12 um
+apart did.
 
 The vias are listed below.
 
@@ -208,13 +229,31 @@ between them, and the default via arrays leave 34 nm. The V8 cuts take
 rails reach M7 through stacked vias, so that M3 to M6 carry no straps in the
 spine and keep their tracks for the crossbars.
 
-The M9 straps are the supply pins of the top. The platform gives M8 and M9 no
-resistance, so the grid sets 8.4e-3 and 8.9e-3 per um on them, the values of
-the extraction rules, for the drop analysis.
+The platform gives M8 and M9 no resistance, so the grid sets 8.4e-3 and
+8.9e-3 per um on them, the values of the extraction rules, for the flow's
+own use. Sign-off takes the kit's sheet resistance, 0.401 ohm a square on M7
+to M9.
 
 The power stage checks that all shapes of VDD and VSS are connected, and the
 check is repeated on the placed layout, where every cell must reach its
-rails. The static drop is analysed later.
+rails.
+
+5.3 Static drop
+---------------
+
+Sign-off's drop analysis on run r15, with the earlier grid (M8 1.6 um at
+10 um, four M9 straps of 1.6 um under each column, M9 straps as pins), read
+4.85% on VDD and 4.76% on VSS, against 1.6%. A probe on the floorplan of run
+r17, with only the slices' power (53.6 mW each), read 4.85% and 4.72% with
+stock OpenROAD, which is what sign-off runs: the slices draw 429 of the top's
+462 mW, and the analysis draws each slice's current at the midpoints of its
+supply pins. The same probe with the grid above, fed at the bumps, read
+2.08% on VDD and 1.90% on VSS. With the current spread along the pins (the
+layout tool's own analysis) it read 0.95% and 2.45%; there the worst VSS
+drop lies in the east slices, up to 48 um east of the last VSS region, since
+no VSS column fits between x = 275 um and the die's east edge. The probe is
+not a project check and is not committed; the figures of the layout are
+sign-off's.
 
 6 Clock tree, scan order and ECO
 ================================

@@ -49,25 +49,76 @@ close $file
 
 # ------------------------------------------------ top grid
 # M1 and M2 rails in the strips and the spine, M7 straps over the whole
-# core, M8 straps across it, and M9 straps under the bump columns.
+# core, M8 straps across it, and M9 straps in one region for each bump
+# column.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -layer M1 -width $rail_width -followpins
 add_pdn_stripe -layer M2 -width $rail_width -followpins
-add_pdn_stripe -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
-add_pdn_stripe -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 
-# Each bump column gets a set of M9 straps across the width of its pads.
-# Offsets count from the core's corner to a strap's centre line.
-dict for {net columns} $bump_columns {
-  foreach centre $columns {
-    for {set strap 0} {$strap < $m9_straps} {incr strap} {
-      set x [expr {$centre + ($strap - ($m9_straps - 1) / 2.0) * $m9_step}]
-      add_pdn_stripe -layer M9 -width $m9_width -pitch $die_w \
-        -offset [expr {$x - $core_margin}] -nets $net -number_of_straps 1
-    }
+# M7 straps come in VDD and VSS pairs. The drop analysis draws a slice's
+# current from the midpoint of each of its M6 supply pins, so the pairs are
+# set to straddle the slices' midlines: the offset is the mean of the two
+# columns' phases against the pair pitch, and each midline then lies within
+# half their difference of a pair's centre. Offsets count from the core's
+# corner to a strap's centre line.
+set core      [$block getCoreArea]
+set core_x0   [expr {[$core xMin] / $dbu}]
+set core_x1   [expr {[$core xMax] / $dbu}]
+set pair_half [expr {($m7_width + $m7_spacing) / 2.0}]
+set midlines  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_cell} {
+    set box [$inst getBBox]
+    lappend midlines [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
 }
+set midlines [lsort -unique -real $midlines]
+if {[llength $midlines] != 2} {
+  error "pdn: slice midlines at $midlines, expected one for each column"
+}
+set phases {}
+foreach midline $midlines {
+  set phase [expr {fmod($midline - $core_x0 - $pair_half, $m7_pitch)}]
+  lappend phases [expr {$phase < 0 ? $phase + $m7_pitch : $phase}]
+}
+lassign $phases phase_a phase_b
+if {abs($phase_a - $phase_b) > $m7_pitch / 2.0} {
+  set phase_b [expr {$phase_b + ($phase_b < $phase_a ? $m7_pitch : -$m7_pitch)}]
+}
+set m7_offset [expr {fmod(($phase_a + $phase_b) / 2.0 + $m7_pitch, $m7_pitch)}]
+add_pdn_stripe -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
+  -spacing $m7_spacing -starts_with POWER
+puts [format "pdn: M7 pairs at offset %.3f um, slice midlines %s um, within %.3f um of a pair" \
+  $m7_offset $midlines [expr {abs($phase_a - $phase_b) / 2.0}]]
+
+add_pdn_stripe -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -starts_with POWER
+
+# M9 is split into one region for each bump column, on the column's net,
+# with a gap of one strap spacing at each bound; m9_bounds gives the bounds
+# from left to right. Each region is filled with straps at the M9 pitch, so
+# that M9 carries the current along the columns between the bumps and M8
+# carries it across only to the nearest region of its net.
+set columns_x [lsort -real [concat [dict get $bump_columns VDD] [dict get $bump_columns VSS]]]
+if {[llength $m9_bounds] != [llength $columns_x] - 1} {
+  error "pdn: [llength $m9_bounds] M9 bounds for [llength $columns_x] bump columns"
+}
+set m9_space [expr {$m9_pitch - $m9_width}]
+set starts   [concat [expr {$core_x0 + $m9_space / 2.0}] [lmap bound $m9_bounds {expr {$bound + $m9_space / 2.0}}]]
+set ends     [concat [lmap bound $m9_bounds {expr {$bound - $m9_space / 2.0}}] [expr {$core_x1 - $m9_space / 2.0}]]
+set m9_count [dict create VDD 0 VSS 0]
+foreach centre $columns_x start $starts end $ends {
+  set net [expr {$centre in [dict get $bump_columns VDD] ? "VDD" : "VSS"}]
+  if {$centre - $bump_pad / 2.0 < $start || $centre + $bump_pad / 2.0 > $end} {
+    error "pdn: the pads of column $centre um stick out of its M9 region $start to $end um"
+  }
+  set straps [expr {int(floor(($end - $start + $m9_space) / $m9_pitch))}]
+  add_pdn_stripe -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_space -number_of_straps $straps \
+    -offset [expr {$start + $m9_width / 2.0 - $core_x0}] -nets $net
+  dict incr m9_count $net $straps
+}
+puts [format "pdn: M9 straps, %d on VDD and %d on VSS" [dict get $m9_count VDD] [dict get $m9_count VSS]]
 
 # The rails reach M7 through stacked vias, so that M3 to M6 carry no straps
 # in the spine and keep their tracks for the crossbars.
@@ -82,6 +133,60 @@ define_pdn_grid -name slices -macro -cells $slice_cell -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
+
+# ------------------------------------------------ bump pins
+# Supply enters only at the bumps (architecture, power grid), so each net's
+# pins are its bump pads: at each bump, the parts of the M9 straps under the
+# pad's square. pdngen made whole straps the pins, which would feed the net
+# along the full length of every strap.
+set m9_layer [[ord::get_db_tech] findLayer M9]
+set half_pad [expr {round($bump_pad / 2.0 * $dbu)}]
+set bump_pins [dict create VDD 0 VSS 0]
+dict for {net columns} $bump_columns {
+  set db_net [$block findNet $net]
+  set straps {}
+  foreach swire [$db_net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m9_layer} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set bterms [$db_net getBTerms]
+  if {[llength $bterms] != 1} {
+    error "pdn: net $net has [llength $bterms] block terminals, expected one"
+  }
+  set bterm [lindex $bterms 0]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach centre $columns {
+    set cx [expr {round($centre * $dbu)}]
+    foreach y $bump_y {
+      set cy [expr {round($y * $dbu)}]
+      set pieces 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set px0 [expr {max($x0, $cx - $half_pad)}]
+        set px1 [expr {min($x1, $cx + $half_pad)}]
+        set py0 [expr {max($y0, $cy - $half_pad)}]
+        set py1 [expr {min($y1, $cy + $half_pad)}]
+        if {$px0 < $px1 && $py0 < $py1} {
+          odb::dbBox_create $bpin $m9_layer $px0 $py0 $px1 $py1
+          incr pieces
+        }
+      }
+      if {$pieces < $bump_straps} {
+        error "pdn: $pieces M9 straps of $net under the bump at $centre, $y um, fewer than $bump_straps"
+      }
+      dict incr bump_pins $net
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+puts [format "pdn: bump pins, %d on VDD and %d on VSS" \
+  [dict get $bump_pins VDD] [dict get $bump_pins VSS]]
 
 # ------------------------------------------------ checks and save
 check_power_grid -net VDD -floorplanning -error_file $build_dir/reports/pdn_VDD.rpt

@@ -83,13 +83,16 @@ set bump_pad      16.0
 set rail_width    0.018
 set m7_width      0.544
 set m7_pitch      10.24
-set m7_offset     1.0
-set m8_width      1.6
-set m8_pitch      10.0
+set m7_spacing    0.256
+set m8_width      1.9
+set m8_pitch      6.0
 set m8_offset     2.0
-set m9_width      1.6
-set m9_straps     4
-set m9_step       4.0
+set m9_width      1.9
+set m9_pitch      3.0
+# Bounds between the M9 regions of neighbouring bump columns, left to right.
+set m9_bounds     {60.0 92.0 150.0 200.0 250.0 316.0}
+# Least number of M9 straps under a bump pad.
+set bump_straps   5
 
 # The deck wants 45 nm between V6 cuts, and pdngen packs them at 34 nm.
 set v6_cut_pitch  0.078
