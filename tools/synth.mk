@@ -11,10 +11,11 @@ SLICE_SOURCES := $(RTL_PKG) $(RTL_LIB) $(RTL_SLICE)
 TOP_SOURCES   := $(RTL_PKG) $(RTL_LIB) $(RTL_TOP)
 SLICE_PORTS   := rtl/slice/amf_slice.sv
 
-# The top reads the slice's slow timing view once the layout has written it,
-# and the slice's ports as a black box until then.
-SLICE_VIEW ?= $(wildcard $(BUILD)/amf_slice/abstract/amf_slice_SS.lib)
-TOP_SLICE  := $(if $(SLICE_VIEW),$(SLICE_VIEW),$(SLICE_PORTS))
+# The top reads the slice's slow timing view, so the slice's layout comes
+# first. (It once read the slice's ports as a black box until the view
+# existed, so that a first make and a second one gave the top different
+# netlists.)
+TOP_SLICE := $(BUILD)/amf_slice/abstract/amf_slice_SS.lib
 
 # A floorplan given on the make line lets synthesis estimate the wires from
 # the die, its pins and its placed macros. The top's also needs the slice's
@@ -35,6 +36,7 @@ synth-top: $(TOP_SYNTH)/amf_top.v
 # ------------------------------------------------ inputs
 $(eval $(call content_stamp,$(SLICE_SYNTH)/inputs.stamp,$(SYNTH_SCRIPT) constraints/amf_slice.func.sdc $(SLICE_SOURCES) $(SLICE_FLOORPLAN)))
 $(eval $(call content_stamp,$(TOP_SYNTH)/inputs.stamp,$(SYNTH_SCRIPT) constraints/amf_top.func.sdc $(TOP_SOURCES) $(TOP_SLICE) $(TOP_PLAN)))
+$(TOP_SYNTH)/inputs.stamp: $(TOP_SLICE)
 
 # ------------------------------------------------ netlists
 $(SLICE_SYNTH)/amf_slice.v: $(SLICE_SYNTH)/inputs.stamp
