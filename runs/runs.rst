@@ -30,4 +30,9 @@ r14  ``amf_top``    sign-off parts  -102.4         -23.5k     -2.0   1,253     0
 r15  both           sign-off        +24.3 / -29.8  0 / -4.3k  -9.4   1,253     0      5,722 / 21,055    ECO stage; top signed off in full
 r16  ``amf_top``    final           -74.9 (flow)   -25.4k     +8.9   -         0      20,481            second placed repair taken back
 r17  both           sign-off parts  +24.3 / -17.5  0 / -1.0k  -8.0   1,253     0      5,722 / 21,069    ECO keeps port buffers; slice re-signed
+r18  both           sign-off, flow  +18.1 / -56.1  0 / -21.9k +1.3   -         0      5,734 / 20,696    new grids; top figures the flow's, sign-off lost
+r19  ``amf_top``    final           -54.5 (flow)   -20.0k     +8.0   -         0      -                 tree repeaters, SLVT hold buffers: not kept
+r20  ``amf_top``    final           -84.7 (flow)   -30.2k     +9.1   -         0      -                 wide tree wires over 80 um: not kept
+r21  ``amf_top``    final           -64.4 (flow)   -30.1k     +1.0   -         0      -                 wide tree wires over 40 um: not kept
+r22  ``amf_top``    final           -149.9 (flow)  -19.2k     +8.0   -         0      -                 SLVT hold buffers alone: not kept
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================
