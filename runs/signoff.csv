@@ -3,18 +3,18 @@ amf_slice,bench_hit_latency_cycles,8
 amf_slice,bench_hit_rate_milli,3989
 amf_slice,bench_storm_from_ns,3543.6
 amf_slice,bench_storm_to_ns,4793.1
-amf_slice,cell_area_um2,5722.49
+amf_slice,cell_area_um2,5733.75
 amf_slice,core_area_um2,13853.1
 amf_slice,die_area_um2,14366.8
 amf_slice,excepted_endpoints,0
 amf_slice,exceptions,2
-amf_slice,hold_slack_ns,0.010407
+amf_slice,hold_slack_ns,0.009844
 amf_slice,period_ns,0.833
-amf_slice,power_mw,53.6174
-amf_slice,setup_slack_ns,0.024322
+amf_slice,power_mw,53.6265
+amf_slice,setup_slack_ns,0.018114
 amf_slice,synth_cells,26688
 amf_slice,timed_endpoints,35592
-amf_slice,wire_length_um,232050
+amf_slice,wire_length_um,232605
 amf_top,hold_slack_ns,-0.00802
 amf_top,period_ns,0.833
 amf_top,setup_slack_ns,-0.017533
