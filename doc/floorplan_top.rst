@@ -255,6 +255,15 @@ no VSS column fits between x = 275 um and the die's east edge. The probe is
 not a project check and is not committed; the figures of the layout are
 sign-off's.
 
+Sign-off on run r23, with the top's own cells, read 2.09% on VDD (14.6 mV
+at the west slices' midline) and 2.33% on VSS (16.3 mV at a clock buffer in
+the east strip, 92 um east of the last VSS column), both above 1.6%. The
+project's map of each slice instance at 1.25 times hit-storm power reads
+1.85 to 3.47% against 3%: the VSS rails of the west slices pass, the other
+twelve rails do not (run r23). Same-net bump columns stand 100 um apart,
+and across that span only M8 carries the current, at most a third of its
+area for each net; the east edge lies 102 um from the last VSS column.
+
 6 Clock tree, scan order and ECO
 ================================
 

@@ -11,23 +11,28 @@ top level, `amf_top`, around eight copies of one hardened slice partition,
 ![Routed top level: eight slices beside the spine](doc/images/amf_top_final.png)
 
 The design is **not signed off**. The slice signs off (SIGNOFF PASS
-amf_slice, runs r08, r09, r11 and again after the RTL freeze on the same
-bytes, which runs r13 to r17 rebuilt).
-The top is routed to GDS with no router marker and its last whole sign-off
-run (r15) passes 23 checks. It fails slack (setup -29.8 ps at SS on 499
-ingress input paths, hold -9.4 ps at FF on 88), ir (4.85% against 1.6%),
-one drc rule inside the slices, the lvs wells item, which misreads the
-slices' taps (a tool row, with `make top-wells` in its place), and
-electrical on one port that an ECO left unbuffered. The flow now keeps that
-buffer: run r17, which the committed flow builds, passes electrical and
-reads setup -17.5 ps and hold -8.0 ps (sign-off by parts). The whole run also
-failed levels (the slice's report predated the last RTL change) and record
-(runs/signoff.csv held no row of the top). On r17 with the committed
-configuration electrical, levels and record pass, with the slice signed
-off again and the top's figures recorded (`--record`). Each open item is in
-signoff/pending with its figure. The sign-off command on this machine
-(`signoff`) is a tool the project needs. The RTL is frozen at commit ec3002c (specification, section 8). The picture is the routed top of run r17, made by `make
-readme-image`; report excerpts are in runs/excerpts.
+amf_slice, last on run r23 with its figures recorded, `--record`; its
+layout is run r18's byte for byte). The top is routed to GDS with no
+router marker, and its whole sign-off run on r23, the layout that one make
+of the committed files builds, passes 24 checks (SIGNOFF FAIL). Four
+checks miss, each now on the pending list (signoff/pending) with its
+figure:
+
+- slack: setup -38.0 ps at SS on 637 ingress input paths (hold is met);
+- ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r15, on the earlier
+  grid: 4.85% and 4.76%);
+- clocks: ack port registers up to 49.4 ps from the mean arrival at FF,
+  against 41.65 ps;
+- lvs: the wells item, which misreads the slices' taps (a tool row, with
+  `make top-wells` in its place).
+
+drc now passes at the top (r15: 5,394 markers of rule M4.W.3, on vias of
+the slices' grid, which the slice's power stage now draws again); the run
+failed drc only because its pending row was still listed (now removed),
+and clocks because its row was added after the run. The sign-off command on this machine
+(`signoff`) is a tool the project needs. The RTL is frozen at commit
+ec3002c (specification, section 8). The picture is the routed top of run
+r23, made by `make readme-image`; report excerpts are in runs/excerpts.
 
 ## Targets and results
 
@@ -36,21 +41,21 @@ macros' typical-only timing views are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 1.2 GHz, SS, after placement | within 5% of the period (-42 ps) at this stage | slice -9.5 ps, top -193.3 ps (both listed) | r11, r15 |
-| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +24.3 / +10.4 ps; top -29.8 / -9.4 ps (whole run), -17.5 / -8.0 ps (by parts) | r11, r15, r17 |
-| Same, flat across the hierarchy (own script) | met | setup -25.7 ps at SS, hold -9.6 ps at FF, +21.6 / +18.3 ps through slice boundaries | r15 |
-| Skew of the top's own flip-flops (own script) | at most 41.7 ps | 60.7 ps; slices' registers within 27.1 ps of the top's mean | r15 |
-| SLVT share of cells, final | at most 35% | slice 6.3%, top 14.0% | r15 |
-| Static IR drop at 1.25 times hit-storm power | 3% per rail (slice 0.8%, top 1.6% at measured power) | top with its slices 4.85% VDD and 4.76% VSS at measured power (sign-off); per instance 5.3 to 6.9% at 1.25 times (own script) | r15 |
+| Setup at 1.2 GHz, SS, after placement | within 5% of the period (-42 ps) at this stage | slice -9.5 ps, top -255.2 ps (both listed) | r23 |
+| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +18.1 / +9.8 ps; top -38.0 ps / met | r23 |
+| Same, flat across the hierarchy (own script) | met | setup -26.7 ps at SS, hold -0.8 ps at FF, +16.6 / +18.8 ps through slice boundaries | r23 |
+| Skew of the top's own flip-flops (own script) | at most 41.7 ps | 67.6 ps; slices' registers within 13.1 ps of the top's mean | r23 |
+| SLVT share of cells, final | at most 35% | slice 6.5%, top 14.1% | r23 |
+| Static IR drop at 1.25 times hit-storm power | 3% per rail (slice 0.8%, top 1.6% at measured power) | top with its slices 2.09% VDD and 2.33% VSS at measured power (sign-off); per instance 1.85 to 3.47% at 1.25 times, 4 of 16 rails within 3% (own script) | r23 |
 | Sustained hit rate, eight slices | at least 3,960 a 1,000 cycles | 3,989 | r07 |
 | Local-hit latency | at most 8 cycles | 8 | r07 |
-| Mutants caught, both levels | 85% of 30, 70% of 20 in control logic | passed | r11, r15 |
-| Coverage of the bench, lines and branches | 90% each | slice 100.0% / 99.4%, top 100.0% / 99.7% | r11, r15 |
+| Mutants caught, both levels | 85% of 30, 70% of 20 in control logic | passed | r23 |
+| Coverage of the bench, lines and branches | 90% each | slice 100.0% / 99.4%, top 100.0% / 99.7% | r23 |
 | Slice start utilization | 63% | 63.0% | r06 |
-| Plain channels between slices | at most 12 um | 11.856 um | r15 |
+| Plain channels between slices | at most 12 um | 11.856 um | r23 |
 | Cells, eight slices and top, at synthesis | about 290,000 planned | 290,000 | r06 |
-| Cells after routing | - | slice 34,326, top 122,738, 397,346 in all | r15 |
-| Scan shift through every chain (own script) | every chain | slice 4, top 16 chains pass | r09, r15 |
+| Cells after routing | - | slice 34,416, top 116,481, 391,809 in all | r23 |
+| Scan shift through every chain (own script) | every chain | slice 4, top 16 chains pass | r09, r23 |
 | Die outline (2:3, slices at 63%) | - | 377.46 x 566.19 um, 213,714 um2 | r15 |
 
 ## Status
@@ -61,30 +66,44 @@ the messages and the slice pipeline, the full-size RTL (frozen at commit
 ec3002c), the bench with its twelve runs, the constraints of both levels
 and modes, synthesis with the placed netlists proved equal to the RTL,
 floorplans, power grids, scan stitching, clock trees, routing, an ECO stage
-and GDS at both levels, and whole sign-off runs at both levels (slice r11
-and after the freeze, top r15).
+and GDS at both levels, and whole sign-off runs at both levels (slice r11,
+r18 and r23, top r15 and r23).
 
 Runs r13 to r15 took the top from a setup miss of 467.5 ps and a hold miss
-of 97.8 ps (r12) to 29.8 ps and 9.4 ps. The chains are put in the clock
-tree's order once the tree is built, the tree's cells are then fixed, the
-layout tool's crosstalk cures (which no limit asks for) are off, and an ECO
-stage sets the hold buffers of failing setup paths again on extracted
-wires. What is left is the ingress input paths: their budget counts from
-the mean clock arrival, their capture registers have no clock gate and
-track the corners unlike the gated majority, and the flow's extraction
-reads their hold about 15 ps better than sign-off's (run r14).
+of 97.8 ps (r12) to 29.8 ps and 9.4 ps: chains in the clock tree's order,
+the tree's cells fixed, the layout tool's crosstalk cures off, and an ECO
+stage on the routed database. Run r18 brought the two grids. The slice's
+vias onto its macros' M4 supply pins are drawn again to clear rule M4.W.3.
+The top's supply pins are now the bump pads, M9 is split into one region
+for each bump column, M8 is 1.9 um wide at 6.0 um, and the M7 straps come
+in pairs at the slices' midlines; the drop fell from 4.85% to 2.09%
+(runs r15, r23). Runs r19 to r22 tried four cures for the ingress paths
+(tree repeaters, wide tree wires at two lengths, SLVT hold buffers); none
+was better than r18 by more than 2 ps in the flow, and none was kept. Run
+r23 mends a fault of the make files: the top was synthesized against the
+slice's ports in a first make and against its timing view in a second, so
+that two makes gave two layouts; one make now gives the final one, and a
+second does nothing.
 
-Open, as signoff/pending lists, with the run of each figure: the top's
-setup and hold, the drc rule M4.W.3 on the via arrays at the slices' macro
-supply pins (seen only at the top, where more windows of the slices are
-drawn), the lvs wells item (a fault of the tool), the top's static IR drop
-with its slices (4.85% against 1.6%), the top's flip-flop skew by the
-project's clock report, and the placed slack of both levels before their
-clock trees. The project's
-scripts on the r15 layouts: scan shift through all 16 top chains, SLVT
-share, utilization and channels, the n-well taps, the clock report and flat
-timing; and the per-instance IR map (5.3 to 6.9% at 1.25 times hit-storm power, against 3%). The per-instance IR script
-counts one supply pin point a slice, a weakness still to mend.
+What is left at the top:
+
+- the ingress input paths: their budget counts from the mean clock
+  arrival, and their capture registers are clocked over long wires, which
+  change less between the corners than the cells of the gated majority;
+  the fast corner then needs hold buffers that the slow corner cannot
+  afford;
+- the drop: same-net bump columns stand 100 um apart, only M8 (at most a
+  third of its area for each net) carries the current across, the east edge
+  lies 102 um from the last VSS column, and the analysis draws each slice's
+  current at the midpoints of its pins;
+- the ack port registers' clock at TT and FF (r15 passed it);
+- the top's flip-flop skew by the project's clock report (67.6 ps), and
+  the placed slack of both levels before their clock trees.
+
+The project's scripts on the r23 layouts: scan shift through all 16 top
+chains, SLVT share, utilization and channels, the n-well taps, the clock
+report, flat timing and the per-instance IR map. The per-instance IR
+script counts one supply pin point a slice, a weakness still to mend.
 
 ## Tools
 
@@ -115,11 +134,10 @@ must touch a tap cell's n-well, any flavour) stands in for it.
 | `make top-flat`, `make top-clock` | flat timing of the top with its slices, and skew and insertion of each level |
 | `make top-wells`, `make wells-bad` | every n-well of the merged layout reaches a tap, and the check on a copy without taps |
 
-`build/` holds every result and is made anew from the committed files. The
-last CI run on record failed one of fifteen checks (check-stage-bad: with
-the placed slice listed as pending, the too-fast clock passed the gate);
-a listed miss now covers only its row's figure, and CI has not yet run on
-this revision.
+`build/` holds every result and is made anew from the committed files; one
+make builds both levels to their final layouts (the top's synthesis waits
+for the slice's timing views). CI passed on the revision before run r18
+(1,635 s); it has not yet run on this one.
 
 ## Documents
 
