@@ -137,7 +137,8 @@ must touch a tap cell's n-well, any flavour) stands in for it.
 `build/` holds every result and is made anew from the committed files; one
 make builds both levels to their final layouts (the top's synthesis waits
 for the slice's timing views). CI passed on the revision before run r18
-(1,635 s); it has not yet run on this one.
+(1,635 s). On this revision, scripts/ci.sh run here in an empty build
+folder passed 15 of 15 checks in about 44 minutes.
 
 ## Documents
 
