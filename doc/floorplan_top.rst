@@ -284,3 +284,28 @@ wires with every other cell locked, and routes the changed nets. Hold
 repair on global routes pads the ingress input paths more than the routed
 clock needs, and the stage gives that delay back to setup. The figures of
 each stage are in runs r13 to r17.
+
+The final stage then swaps cells for their SLVT twins on two kinds of path
+(``flow/common/trim.tcl``, from run r24 on). A twin has the cell's
+footprint and pins, so no wire changes. The stage writes the filled layout
+as DEF and hands it to OpenROAD, which extracts it with the platform's via
+resistances and times it at SS, TT and FF together. On run r23 the layout
+tool's own extraction gave the long clock wires of the ingress capture
+registers less delay than OpenROAD's, and read hold on those paths 11 ps
+better at FF.
+
+- Input paths within 2 ps of setup: cells on the path that are LVT and
+  drive one load, mostly hold buffers, are swapped one at a time while the
+  hold of the endpoint, and of every path through a swapped cell, stays at
+  2 ps or more. A BUFx2 so swapped gives about 3.3 ps at SS for 1.3 ps at
+  FF, where taking the buffer out would give about 1.9 ps at SS for each
+  ps at FF.
+- Port registers beyond 41.65 ps less a margin of 4 ps from the mean clock
+  arrival: the LVT cells of the register's clock path are swapped from the
+  register up; a swap stays when it brings that register at least 0.1 ps
+  nearer the mean, no port register lies farther out than before, and the
+  worst setup and hold slack do not fall below their goals. On run r24 no
+  swap met these rules.
+
+The list of swaps is written to ``build/amf_top/trim/swaps.tsv``, and the
+layout tool applies it before the hand-off files are written.

@@ -21,6 +21,40 @@ puts "final: $faults routing markers left"
 set opens [check_wiring]
 puts "final: $opens wiring faults"
 
+# ------------------------------------------------ threshold swaps on port paths
+# The timing tool reads the filled layout with its own extraction and lists
+# SLVT twins for cells on the input paths near the setup limit and on the
+# clock paths of port registers beyond their window (flow/common/trim.tcl).
+# A twin has the cell's footprint and pins, so no wire changes.
+if {[info exists trim_port_paths] && $trim_port_paths} {
+  save_stage filled
+  set trim_dir $build_dir/trim
+  file delete -force $trim_dir
+  file mkdir $trim_dir
+  exec env TRIM_DEF=$build_dir/db/filled.def TRIM_DIR=$trim_dir \
+    {*}$::env(TIMING_TOOL) $root/flow/common/trim.tcl >& $build_dir/logs/trim.log
+  set block [ord::get_db_block]
+  set list_file [open $trim_dir/swaps.tsv r]
+  set swapped 0
+  foreach line [split [read $list_file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "final: the swap list names $name as $from, which the layout does not hold"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      error "final: $name could not take $to"
+    }
+    incr swapped
+  }
+  close $list_file
+  puts "final: $swapped cells swapped for their SLVT twins"
+}
+
 # ------------------------------------------------ report
 extract_parasitics -for_timing
 write_stage_report final

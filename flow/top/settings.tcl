@@ -171,6 +171,17 @@ set place_density     0.55
 set setup_margin      10
 set hold_margin       10
 
+# ------------------------------------------------ threshold swaps
+# The final stage swaps cells on the input paths and on the port registers'
+# clock paths for their SLVT twins (flow/common/trim.tcl). Margins in ps, as
+# the timing tool reads the filled layout; the window is the clock arrival
+# window of the port registers, 5% of the period.
+set trim_port_paths     1
+set trim_setup_margin   2.0
+set trim_hold_margin    2.0
+set trim_port_window    41.65
+set trim_window_margin  4.0
+
 # ------------------------------------------------ fill and stream out
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set slice_gds         [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "$root/build/amf_slice/final/$slice_cell.gds"}]
