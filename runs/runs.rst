@@ -36,4 +36,5 @@ r20  ``amf_top``    final           -84.7 (flow)   -30.2k     +9.1   -         0
 r21  ``amf_top``    final           -64.4 (flow)   -30.1k     +1.0   -         0      -                 wide tree wires over 40 um: not kept
 r22  ``amf_top``    final           -149.9 (flow)  -19.2k     +8.0   -         0      -                 SLVT hold buffers alone: not kept
 r23  both           sign-off        +18.1 / -38.0  0 / -9.6k  +2.3   -         0      5,734 / 20,664    one make; drop 2.09/2.33%, drc passes
+r24  ``amf_top``    sign-off parts  -15.7          -1.3k      +2.3   -         0      20,664            SLVT swaps on port paths (2,087 cells)
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================

@@ -13,12 +13,18 @@ top level, `amf_top`, around eight copies of one hardened slice partition,
 The design is **not signed off**. The slice signs off (SIGNOFF PASS
 amf_slice, last on run r23 with its figures recorded, `--record`; its
 layout is run r18's byte for byte). The top is routed to GDS with no
-router marker, and its whole sign-off run on r23, the layout that one make
-of the committed files builds, passes 24 checks (SIGNOFF FAIL). Four
+router marker, and its whole sign-off run on r23 passes 24 checks (SIGNOFF
+FAIL). One make of the committed files now builds run r24, which is r23
+with 2,087 cells swapped for their SLVT twins in the final stage; only the
+slack, clocks and electrical checks were run on r24. Four
 checks miss, each now on the pending list (signoff/pending) with its
 figure:
 
 - slack: setup -38.0 ps at SS on 637 ingress input paths (hold is met);
+  on run r24, whose final stage swaps LVT cells on those paths for their
+  SLVT twins, a sign-off run of the slack, clocks and electrical checks
+  reads -15.7 ps on 174 paths, hold +2.3 ps, electrical passing (its
+  clocks check had not ended when this revision was written);
 - ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r15, on the earlier
   grid: 4.85% and 4.76%);
 - clocks: ack port registers up to 49.4 ps from the mean arrival at FF,
@@ -42,10 +48,10 @@ macros' typical-only timing views are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at 1.2 GHz, SS, after placement | within 5% of the period (-42 ps) at this stage | slice -9.5 ps, top -255.2 ps (both listed) | r23 |
-| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +18.1 / +9.8 ps; top -38.0 ps / met | r23 |
+| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +18.1 / +9.8 ps; top -38.0 ps / met (r23), -15.7 / +2.3 ps (r24, slack check only) | r23, r24 |
 | Same, flat across the hierarchy (own script) | met | setup -26.7 ps at SS, hold -0.8 ps at FF, +16.6 / +18.8 ps through slice boundaries | r23 |
 | Skew of the top's own flip-flops (own script) | at most 41.7 ps | 67.6 ps; slices' registers within 13.1 ps of the top's mean | r23 |
-| SLVT share of cells, final | at most 35% | slice 6.5%, top 14.1% | r23 |
+| SLVT share of cells, final | at most 35% | slice 6.5%, top 14.1% (r23), 15.9% (r24) | r23, r24 |
 | Static IR drop at 1.25 times hit-storm power | 3% per rail (slice 0.8%, top 1.6% at measured power) | top with its slices 2.09% VDD and 2.33% VSS at measured power (sign-off); per instance 1.85 to 3.47% at 1.25 times, 4 of 16 rails within 3% (own script) | r23 |
 | Sustained hit rate, eight slices | at least 3,960 a 1,000 cycles | 3,989 | r07 |
 | Local-hit latency | at most 8 cycles | 8 | r07 |
@@ -83,7 +89,13 @@ was better than r18 by more than 2 ps in the flow, and none was kept. Run
 r23 mends a fault of the make files: the top was synthesized against the
 slice's ports in a first make and against its timing view in a second, so
 that two makes gave two layouts; one make now gives the final one, and a
-second does nothing.
+second does nothing. Run r24 adds threshold swaps to the top's final stage
+(doc/floorplan_top.rst, section 6): OpenROAD times the filled layout with
+its own extraction, which reads the ingress paths' hold as sign-off does,
+and swaps 2,087 LVT cells on them for SLVT twins of the same footprint;
+setup at sign-off went from -38.0 to -15.7 ps with hold unchanged
+(runs/r24_port_path_swaps.rst). The same stage's step for the port
+registers' clock found no swap that met its rules.
 
 What is left at the top:
 
@@ -110,7 +122,8 @@ script counts one supply pin point a slice, a weakness still to mend.
 The project's sign-off is the machine's `signoff` command; only its
 verdict SIGNOFF PASS signs a level off. The project also needs the
 synthesis, layout, simulation and equivalence tools listed with their
-versions in tools/, Verilator, OpenROAD (pictures), ImageMagick (the README
+versions in tools/, Verilator, OpenROAD (pictures, and the timing of the final
+stage's threshold swaps), ImageMagick (the README
 picture), and the Murphi checker rumur with a C compiler for `make model`.
 The ASAP7 platform is read where OpenROAD-flow-scripts installs it
 (`$FLOW_HOME`). The command's lvs wells item takes as taps only the tap
