@@ -11,8 +11,10 @@
 # low-threshold cells that drive one load swapped for their SLVT twins, one
 # at a time along the path, for as long as the endpoint's hold stays above the
 # margin at every corner. A twin has the same footprint and pins, so the wires
-# stay as routed. The swaps are written as a list that the layout tool applies
-# to its database.
+# stay as routed. Port registers clocked beyond their window around the mean
+# arrival then have the clock cells below their clock gate swapped in the same
+# way. The swaps are written as a list that the layout tool applies to its
+# database.
 
 source $::env(SETTINGS)
 set flow_corners {slow typical fast}
@@ -261,6 +263,74 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 }
+# ------------------------------------------------ capture registers
+set ::flop_done {}
+# Registers that capture input paths still short of the setup goal take their
+# SLVT twin, whose setup time is shorter (3.2 ps at SS on the worst ingress
+# register of run r24, for 0.2 ps of hold), where hold at the register and on
+# the paths that it launches stays above the margin.
+set flop_swaps 0
+foreach target $targets {
+  set endpoint [lindex $target 0]
+  if {[endpoint_slack $endpoint max] >= $setup_goal} {
+    continue
+  }
+  set inst [lindex [get_cells -of_objects [get_pins $endpoint]] 0]
+  set name [get_full_name $inst]
+  if {[dict exists $::flop_done $name]} {
+    continue
+  }
+  dict set ::flop_done $name 1
+  set swap [swap_cell $name]
+  if {![llength $swap]} {
+    continue
+  }
+  if {[swapped_hold $endpoint [list $swap]] < $hold_goal} {
+    unswap_cell $swap
+    continue
+  }
+  lappend swaps $swap
+  incr flop_swaps
+}
+puts "trim: $flop_swaps capture registers swapped"
+# A swapped register loads its clock leaf differently, which moves the other
+# registers on that leaf, so the graph is timed again in full (the worst slack
+# read incrementally after these swaps was found wrong) and swapped registers
+# on the clock net of any endpoint short of the hold margin are given back.
+proc clock_net_of {register} {
+  set pin [get_pins -quiet $register/CLK]
+  if {![llength $pin]} {
+    return ""
+  }
+  return [get_full_name [get_nets -of_objects $pin]]
+}
+set hold_floor [expr {min($hold_goal, $before_hold)}]
+for {set round 0} {$round < 5} {incr round} {
+  sta::find_timing_cmd 1
+  set short_nets {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1] {
+    set net [clock_net_of [get_full_name [[$path_end pin] instance]]]
+    if {$net ne ""} {
+      dict set short_nets $net 1
+    }
+  }
+  set kept {}
+  set undone 0
+  foreach swap $swaps {
+    if {[dict exists $::flop_done [lindex $swap 0]] && [dict exists $short_nets [clock_net_of [lindex $swap 0]]]} {
+      unswap_cell $swap
+      incr undone
+    } else {
+      lappend kept $swap
+    }
+  }
+  set swaps $kept
+  puts "trim: round $round gave back $undone capture registers on clock nets of endpoints short of [format %.2f $hold_floor] ps of hold"
+  if {!$undone} {
+    break
+  }
+}
+
 set met 0
 foreach target $targets {
   if {[endpoint_slack [lindex $target 0] max] >= 0} {
@@ -273,12 +343,16 @@ write_swaps $out_dir/swaps_inputs.tsv $swaps
 
 # ------------------------------------------------ port registers clocked late
 # Registers on port paths must lie within the window around the mean clock
-# arrival at every corner. For each one beyond the window less the margin,
-# the low-threshold cells of its clock path are swapped for their SLVT twins,
-# from the register up, while every port register stays inside the window
-# and the design's worst setup and hold slack do not fall below their goals.
+# arrival at every corner. The clock cells below the nearest clock gate of
+# each port register beyond the window less the margin are candidates for
+# their SLVT twins. Each round tries every candidate, keeps the one that most
+# reduces the port registers' excess over the window less the margin, and
+# keeps it only while the design's worst setup and hold slack stay at or
+# above their goals (or their values before, where those are lower) and the
+# total negative setup slack grows by no more than 0.5 ps.
 set window [expr {[info exists trim_port_window] ? $trim_port_window : 41.65}]
 set window_margin [expr {[info exists trim_window_margin] ? $trim_window_margin : 4.0}]
+set limit [expr {$window - $window_margin}]
 
 set port_registers {}
 proc register_of {pin} {
@@ -309,11 +383,12 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
 }
 puts "trim: [dict size $port_registers] port registers"
 
-# {register {corner offset_ps}} of the port registers of one clock. The mean
-# is taken once over all registers: a few swapped branches move it by far
-# less than a picosecond.
+# {register {corner offset_ps}} of the port registers of one clock, against
+# means taken over all of the clock's registers.
 proc port_offsets {clock means} {
   global port_registers
+  # Arrivals are read from the graph, so they are brought up to date first.
+  sta::find_timing_cmd 0
   set found {}
   foreach register [dict keys $port_registers] {
     set pin [get_pins -quiet $register/CLK]
@@ -344,22 +419,31 @@ proc register_worst {offsets register} {
   return $worst
 }
 
-proc worst_offset {offsets} {
+# {worst register excess}: the largest offset, its register, and the sum over
+# registers and corners of what lies beyond the limit.
+proc offset_summary {offsets limit} {
   set worst 0.0
   set which ""
+  set excess 0.0
   dict for {register corners} $offsets {
     dict for {corner offset} $corners {
-      if {abs($offset) > $worst} {
-        set worst [expr {abs($offset)}]
+      set size [expr {abs($offset)}]
+      if {$size > $worst} {
+        set worst $size
         set which $register
+      }
+      if {$size > $limit} {
+        set excess [expr {$excess + $size - $limit}]
       }
     }
   }
-  return [list $worst $which]
+  return [list $worst $which $excess]
 }
 
-# Clock cells between a register's clock pin and the root, leaf first
-proc clock_cells_above {register} {
+# Clock cells between a register's clock pin and its nearest clock gate, the
+# gate included, leaf first. Cells above the gate drive large parts of the
+# tree, whose swap would move the mean.
+proc gated_clock_cells {register} {
   set cells {}
   set pin [get_pins $register/CLK]
   while {1} {
@@ -373,9 +457,11 @@ proc clock_cells_above {register} {
     }
     set inst [[lindex $driver 0] instance]
     lappend cells [get_full_name $inst]
-    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    if {[regexp {^ICG} [get_property $inst ref_name]]} {
+      return $cells
+    }
     set next ""
-    foreach input $inputs {
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
       if {[sta::is_clock $input]} {
         set next $input
         break
@@ -386,67 +472,81 @@ proc clock_cells_above {register} {
     }
     set pin $next
   }
-  return $cells
+  # No gate above this register: none of its clock cells is a candidate.
+  return {}
 }
 
+set clock_started [clock seconds]
 foreach clock_name {clk} {
   lassign [::clock_arrival::measure $clock_name] name pins means
   set offsets [port_offsets $clock_name $means]
-  lassign [worst_offset $offsets] worst register
-  puts "trim: port registers of $clock_name within [format %.2f $worst] ps of the mean ($register), window $window ps"
-  set tried {}
-  while {$worst > $window - $window_margin} {
-    set late 0
-    dict for {corner offset} [dict get $offsets $register] {
-      if {$offset > 0 && abs($offset) >= $worst - 0.01} {
-        set late 1
+  lassign [offset_summary $offsets $limit] worst register excess
+  puts "trim: port registers of $clock_name within [format %.2f $worst] ps of the mean ($register), window $window ps, [format %.1f $excess] ps beyond [format %.2f $limit] ps"
+  set candidates {}
+  dict for {reg corners} $offsets {
+    if {[register_worst $offsets $reg] > $limit} {
+      foreach name [gated_clock_cells $reg] {
+        if {[twin_of [get_name [[get_cells $name] cell]]] ne "" && $name ni $candidates} {
+          lappend candidates $name
+        }
       }
-    }
-    if {!$late} {
-      puts "trim: $register is early; no swap makes its clock later"
-      break
-    }
-    set done 0
-    foreach name [clock_cells_above $register] {
-      if {$name in $tried} {
-        continue
-      }
-      lappend tried $name
-      set inst [get_cells $name]
-      set master [get_name [$inst cell]]
-      set twin [twin_of $master]
-      if {$twin eq ""} {
-        continue
-      }
-      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      replace_cell $inst $twin
-      set new_offsets [port_offsets $clock_name $means]
-      lassign [worst_offset $new_offsets] new_worst new_register
-      set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      set own_before [register_worst $offsets $register]
-      set own_after  [register_worst $new_offsets $register]
-      if {$own_after >= $own_before - 0.1 || $new_worst > $worst + 0.001
-          || $setup < min($setup_before, $setup_goal) || $hold < min($hold_before, $hold_goal)} {
-        replace_cell $inst $master
-        continue
-      }
-      lappend swaps [list $name $master $twin]
-      puts "trim: clock cell $name to $twin, $register [format %.2f $own_after] ps, port registers within [format %.2f $new_worst] ps"
-      set offsets $new_offsets
-      set worst $new_worst
-      set register $new_register
-      set done 1
-      break
-    }
-    if {!$done} {
-      puts "trim: no further swap on the clock path of $register"
-      break
     }
   }
+  puts "trim: [llength $candidates] clock cells below the gates of the registers beyond the limit"
+  set rejected {}
+  while {$excess > 0.0} {
+    set best ""
+    set best_excess $excess
+    foreach name $candidates {
+      if {$name in $rejected} {
+        continue
+      }
+      set inst [get_cells $name]
+      set master [get_name [$inst cell]]
+      replace_cell $inst [twin_of $master]
+      lassign [offset_summary [port_offsets $clock_name $means] $limit] new_worst new_register new_excess
+      replace_cell $inst $master
+      if {$new_excess < $best_excess - 0.1 && $new_worst <= $worst + 0.05} {
+        set best $name
+        set best_excess $new_excess
+      }
+    }
+    if {$best eq ""} {
+      puts "trim: no further clock swap reduces the excess"
+      break
+    }
+    # The design is timed in full around each kept swap, not incrementally.
+    sta::find_timing_cmd 1
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns_before   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set inst [get_cells $best]
+    set master [get_name [$inst cell]]
+    set twin [twin_of $master]
+    replace_cell $inst $twin
+    sta::find_timing_cmd 1
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    if {$setup < min($setup_before, $setup_goal) || $hold < min($hold_before, $hold_goal)
+        || $tns < $tns_before - 0.5} {
+      replace_cell $inst $master
+      lappend rejected $best
+      puts "trim: clock cell $best kept as $master: setup [format %.2f $setup], hold [format %.2f $hold], total [format %.1f $tns] ps"
+      continue
+    }
+    lappend swaps [list $best $master $twin]
+    lappend rejected $best
+    set offsets [port_offsets $clock_name $means]
+    lassign [offset_summary $offsets $limit] worst register excess
+    puts "trim: clock cell $best to $twin, port registers within [format %.2f $worst] ps ($register), [format %.1f $excess] ps beyond the limit"
+  }
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  lassign [offset_summary [port_offsets $clock_name $means] $limit] worst register excess
+  puts "trim: clock step done in [expr {[clock seconds] - $clock_started}] s; against the new means, port registers within [format %.2f $worst] ps ($register)"
 }
 
+sta::find_timing_cmd 1
 set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set after_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "trim: [llength $swaps] cells swapped, $met of [llength $targets] endpoints meet setup"
