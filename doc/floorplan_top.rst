@@ -285,7 +285,7 @@ repair on global routes pads the ingress input paths more than the routed
 clock needs, and the stage gives that delay back to setup. The figures of
 each stage are in runs r13 to r17.
 
-The final stage then swaps cells for their SLVT twins on two kinds of path
+The final stage then swaps cells for their SLVT twins in three steps
 (``flow/common/trim.tcl``, from run r24 on). A twin has the cell's
 footprint and pins, so no wire changes. The stage writes the filled layout
 as DEF and hands it to OpenROAD, which extracts it with the platform's via
@@ -300,12 +300,26 @@ better at FF.
   2 ps or more. A BUFx2 so swapped gives about 3.3 ps at SS for 1.3 ps at
   FF, where taking the buffer out would give about 1.9 ps at SS for each
   ps at FF.
+- Capture registers of the input paths still short of the setup goal:
+  the register itself takes its SLVT twin where the hold at the register
+  and on the paths that it launches stays at 2 ps or more. On the worst
+  ingress register of run r24 the twin gave 3.2 ps of setup at SS for
+  0.2 ps of hold at FF. A twin loads its clock leaf differently and moves
+  the other registers on that leaf, so the design is then timed in full,
+  and every swapped register on the clock net of an endpoint short of the
+  hold floor (the lower of 2 ps and the hold before the swaps) is given
+  back (from run r25 on).
 - Port registers beyond 41.65 ps less a margin of 4 ps from the mean clock
-  arrival: the LVT cells of the register's clock path are swapped from the
-  register up; a swap stays when it brings that register at least 0.1 ps
-  nearer the mean, no port register lies farther out than before, and the
-  worst setup and hold slack do not fall below their goals. On run r24 no
-  swap met these rules.
+  arrival: the candidates are the LVT cells between each such register and
+  its nearest clock gate, the gate included; cells above the gate drive
+  large parts of the tree and would move the mean. Each round tries every
+  candidate and keeps the one that most reduces the port registers' excess
+  over 37.65 ps, provided that, timed in full, the worst setup and hold
+  slack do not fall below their goals or their values before, and the
+  total negative setup slack grows by no more than 0.5 ps. On run r24 the
+  step read the clock arrivals before the graph was timed again after a
+  swap, saw no gain from any swap, and kept none; from run r25 on the
+  graph is timed first.
 
 The list of swaps is written to ``build/amf_top/trim/swaps.tsv``, and the
 layout tool applies it before the hand-off files are written.
