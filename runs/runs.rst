@@ -37,4 +37,5 @@ r21  ``amf_top``    final           -64.4 (flow)   -30.1k     +1.0   -         0
 r22  ``amf_top``    final           -149.9 (flow)  -19.2k     +8.0   -         0      -                 SLVT hold buffers alone: not kept
 r23  both           sign-off        +18.1 / -38.0  0 / -9.6k  +2.3   -         0      5,734 / 20,664    one make; drop 2.09/2.33%, drc passes
 r24  ``amf_top``    sign-off parts  -15.7          -1.3k      +2.3   -         0      20,664            SLVT swaps on port paths (2,087 cells)
+r25  ``amf_top``    sign-off        -16.1          -1.2k      +2.2   -         0      20,664            clock step mended: clocks pass; 175 SLVT capture regs
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================

@@ -24,11 +24,11 @@ amf_top,core_area_um2,211680
 amf_top,die_area_um2,213714
 amf_top,excepted_endpoints,380
 amf_top,exceptions,15
-amf_top,hold_slack_ns,0.002326
+amf_top,hold_slack_ns,0.002214
 amf_top,max_delays_ns,0.833
 amf_top,period_ns,0.833
-amf_top,power_mw,462.819
-amf_top,setup_slack_ns,-0.037953
+amf_top,power_mw,33.9409
+amf_top,setup_slack_ns,-0.016114
 amf_top,synth_cells,76205
 amf_top,timed_endpoints,138794
 amf_top,wire_length_um,2.05313e+06

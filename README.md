@@ -13,29 +13,27 @@ top level, `amf_top`, around eight copies of one hardened slice partition,
 The design is **not signed off**. The slice signs off (SIGNOFF PASS
 amf_slice, last on run r23 with its figures recorded, `--record`; its
 layout is run r18's byte for byte). The top is routed to GDS with no
-router marker, and its whole sign-off run on r23 passes 24 checks (SIGNOFF
-FAIL). One make of the committed files now builds run r24, which is r23
-with 2,087 cells swapped for their SLVT twins in the final stage; only the
-slack, clocks and electrical checks were run on r24. Four
-checks miss, each now on the pending list (signoff/pending) with its
-figure:
+router marker. One make of the committed files builds run r25, whose
+final stage swaps 2,268 cells for SLVT twins of the same footprint; its
+whole top sign-off passes 25 checks, clocks among them (SIGNOFF FAIL).
+What misses, each on the pending list (signoff/pending) with its figure
+or noted below:
 
-- slack: setup -38.0 ps at SS on 637 ingress input paths (hold is met);
-  on run r24, whose final stage swaps LVT cells on those paths for their
-  SLVT twins, a sign-off run of the slack, clocks and electrical checks
-  reads -15.7 ps on 174 paths, hold +2.3 ps, electrical passing (its
-  clocks check had not ended when this revision was written);
-- ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r15, on the earlier
-  grid: 4.85% and 4.76%);
-- clocks: ack port registers up to 49.4 ps from the mean arrival at FF,
-  against 41.65 ps;
+- slack: setup -16.1 ps at SS on 155 ingress input paths, hold +2.2 ps
+  (r25; r23 -38.0 ps on 637);
+- ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r23). Run r25's ir
+  check counted the slices at 0 W and does not stand (next item);
+- levels: the r25 run found no slice run that had judged the slice's GDS
+  in its build folder, so it failed and counted each slice at 0 W; power
+  and ir of that run leave the slices out;
 - lvs: the wells item, which misreads the slices' taps (a tool row, with
   `make top-wells` in its place).
 
-drc now passes at the top (r15: 5,394 markers of rule M4.W.3, on vias of
-the slices' grid, which the slice's power stage now draws again); the run
-failed drc only because its pending row was still listed (now removed),
-and clocks because its row was added after the run. The sign-off command on this machine
+drc passes at the top (r15: 5,394 markers of rule M4.W.3, on vias of
+the slices' grid, which the slice's power stage now draws again). clocks
+passes on r25 (r23: ack port registers 49.4 ps from the mean at FF):
+the final stage's clock step now times the graph before it reads arrivals
+(runs/r25_clock_step_and_capture_registers.rst). The sign-off command on this machine
 (`signoff`) is a tool the project needs. The RTL is frozen at commit
 ec3002c (specification, section 8). The picture is the routed top of run
 r23, made by `make readme-image`; report excerpts are in runs/excerpts.
@@ -48,10 +46,10 @@ macros' typical-only timing views are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at 1.2 GHz, SS, after placement | within 5% of the period (-42 ps) at this stage | slice -9.5 ps, top -255.2 ps (both listed) | r23 |
-| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +18.1 / +9.8 ps; top -38.0 ps / met (r23), -15.7 / +2.3 ps (r24, slack check only) | r23, r24 |
-| Same, flat across the hierarchy (own script) | met | setup -26.7 ps at SS, hold -0.8 ps at FF, +16.6 / +18.8 ps through slice boundaries | r23 |
-| Skew of the top's own flip-flops (own script) | at most 41.7 ps | 67.6 ps; slices' registers within 13.1 ps of the top's mean | r23 |
-| SLVT share of cells, final | at most 35% | slice 6.5%, top 14.1% (r23), 15.9% (r24) | r23, r24 |
+| Setup and hold, SS and FF, 5% OCV, func and shift, routed, sign-off | met | slice +18.1 / +9.8 ps; top -16.1 / +2.2 ps (r25; r23 -38.0 ps / met) | r23, r25 |
+| Same, flat across the hierarchy (own script) | met | setup -7.8 ps at SS, hold -0.2 ps at FF, +16.6 / +18.8 ps through slice boundaries (r23: -26.7 / -0.8 ps) | r25 |
+| Skew of the top's own flip-flops (own script) | at most 41.7 ps | 69.5 ps (r23 67.6 ps); slices' registers within 13.2 ps of the top's mean | r25 |
+| SLVT share of cells, final | at most 35% | slice 6.5% (r23), top 16.06% (r25) | r23, r25 |
 | Static IR drop at 1.25 times hit-storm power | 3% per rail (slice 0.8%, top 1.6% at measured power) | top with its slices 2.09% VDD and 2.33% VSS at measured power (sign-off); per instance 1.85 to 3.47% at 1.25 times, 4 of 16 rails within 3% (own script) | r23 |
 | Sustained hit rate, eight slices | at least 3,960 a 1,000 cycles | 3,989 | r07 |
 | Local-hit latency | at most 8 cycles | 8 | r07 |
@@ -61,7 +59,7 @@ macros' typical-only timing views are estimates.
 | Plain channels between slices | at most 12 um | 11.856 um | r23 |
 | Cells, eight slices and top, at synthesis | about 290,000 planned | 290,000 | r06 |
 | Cells after routing | - | slice 34,416, top 116,481, 391,809 in all | r23 |
-| Scan shift through every chain (own script) | every chain | slice 4, top 16 chains pass | r09, r23 |
+| Scan shift through every chain (own script) | every chain | slice 4, top 16 chains pass | r09, r23, r25 |
 | Die outline (2:3, slices at 63%) | - | 377.46 x 566.19 um, 213,714 um2 | r15 |
 
 ## Status
@@ -94,8 +92,11 @@ second does nothing. Run r24 adds threshold swaps to the top's final stage
 its own extraction, which reads the ingress paths' hold as sign-off does,
 and swaps 2,087 LVT cells on them for SLVT twins of the same footprint;
 setup at sign-off went from -38.0 to -15.7 ps with hold unchanged
-(runs/r24_port_path_swaps.rst). The same stage's step for the port
-registers' clock found no swap that met its rules.
+(runs/r24_port_path_swaps.rst). Run r25 mends that stage's clock step,
+which had read clock arrivals before the graph was timed again and so kept
+no swap; six clock cells below the ack gate now bring the port registers
+within 38.97 ps of the mean, and 175 ingress capture registers take their
+SLVT twin (runs/r25_clock_step_and_capture_registers.rst).
 
 What is left at the top:
 
@@ -108,13 +109,13 @@ What is left at the top:
   third of its area for each net) carries the current across, the east edge
   lies 102 um from the last VSS column, and the analysis draws each slice's
   current at the midpoints of its pins;
-- the ack port registers' clock at TT and FF (r15 passed it);
-- the top's flip-flop skew by the project's clock report (67.6 ps), and
+- the top's flip-flop skew by the project's clock report (69.5 ps, r25), and
   the placed slack of both levels before their clock trees.
 
-The project's scripts on the r23 layouts: scan shift through all 16 top
-chains, SLVT share, utilization and channels, the n-well taps, the clock
-report, flat timing and the per-instance IR map. The per-instance IR
+The project's scripts on r25: scan shift through all 16 top chains, SLVT
+share, utilization and channels, the n-well taps, the clock report and
+flat timing; the per-instance IR map stands on r23 (it reads sign-off's
+drop maps, and r25's leave the slices out). The per-instance IR
 script counts one supply pin point a slice, a weakness still to mend.
 
 ## Tools
