@@ -98,3 +98,13 @@ and levels; open lvs (the wells tool row) and slack.
   slice), and ir read 1.43% on VDD and 1.28% on VSS and failed only on its
   pending row. These two figures leave out the slices and do not stand;
   ``runs/signoff.csv`` holds the 33.9 mW of this run as written.
+
+5 The slice's run, and power, ir and levels again
+=================================================
+
+``signoff run signoff/amf_slice.toml --record`` on r25's build: SIGNOFF
+PASS amf_slice, 27 checks (excerpt ``r25_amf_slice_signoff.txt``); its
+figures equal r23's. ``signoff run signoff/amf_top.toml --only
+power,ir,levels`` then ran in a folder of its own:
+
+- power: PASS, each slice counted with the 53.63 mW of its own run;
