@@ -108,3 +108,12 @@ figures equal r23's. ``signoff run signoff/amf_top.toml --only
 power,ir,levels`` then ran in a folder of its own:
 
 - power: PASS, each slice counted with the 53.63 mW of its own run;
+  the top's power 462.95 mW (r23 462.82 mW);
+- ir: OPEN, 2.086% on VDD (14.6 mV at ``g_slice[2]``) and 2.326% on VSS
+  (16.3 mV at an east-strip clock buffer), against 1.6%, as on r23;
+- levels: PASS, the slice's run having judged its GDS.
+
+Excerpt ``r25_amf_top_power_ir_levels.txt``. With the slice's run in
+place, every check of r25 that fails is on the pending list, but no whole
+top run has yet read them together; the verdict of the whole run above
+stays SIGNOFF FAIL.

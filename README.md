@@ -21,11 +21,12 @@ or noted below:
 
 - slack: setup -16.1 ps at SS on 155 ingress input paths, hold +2.2 ps
   (r25; r23 -38.0 ps on 637);
-- ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r23). Run r25's ir
-  check counted the slices at 0 W and does not stand (next item);
-- levels: the r25 run found no slice run that had judged the slice's GDS
-  in its build folder, so it failed and counted each slice at 0 W; power
-  and ir of that run leave the slices out;
+- ir: 2.09% on VDD and 2.33% on VSS against 1.6% (r23, and r25 in a
+  run of power, ir and levels);
+- levels: the whole r25 run found no slice run that had judged the
+  slice's GDS in its build folder, so it failed and counted each slice at
+  0 W; after the slice's run (SIGNOFF PASS) a run of power, ir and levels
+  passes levels and power (462.95 mW);
 - lvs: the wells item, which misreads the slices' taps (a tool row, with
   `make top-wells` in its place).
 
