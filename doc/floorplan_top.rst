@@ -404,6 +404,26 @@ leaf came 3 to 4 ps earlier, and the layout tool read the port registers
 8 ps nearer the mean than the final stage's timing tool, which sets the
 bound of 20 ps.
 
+From run r28 on, the final stage resizes drivers on the paths near the
+setup limit, after the layout tool's repair on extracted wires and ahead of
+fill (``flow/common/sizing.tcl``). On r27's ECO database the layout tool
+read the input path from ``hm0_rsp_valid`` to
+``u_hm0_response.write_point[0]`` 22.7 ps inside setup, where the final
+stage's timing tool read -4.1 ps and sign-off -2.8 ps. The path runs 130 um
+from the east edge into the spine and back, and the stages of its two long
+wires (27 and 35 fF, each driven by a BUFx4) took 31 ps more in sign-off
+than in the layout tool; every cell on it was SLVT, so the threshold swaps
+had nothing left to give. The layout is handed as DEF to OpenROAD, which extracts it as
+for the swaps below and times it at SS and FF together. On each endpoint
+within 3 ps of setup, the buffers and inverters of the data path, outside
+the clock network, are tried one at a time at each of their next three
+larger sizes in the same threshold flavour; a size is kept where the
+endpoint gains over 0.2 ps and the hold of every path through the cell
+stays at 5 ps or more. The list stands only if the design's worst and total
+setup slack improve and hold stays above the margin. The layout tool then
+applies it, legalises the resized cells with every other cell locked, and
+routes their nets again. The trial figures are in the record of run r28.
+
 The final stage then swaps cells for their SLVT twins in three steps
 (``flow/common/trim.tcl``, from run r24 on). A twin has the cell's
 footprint and pins, so no wire changes. The stage writes the filled layout
@@ -420,7 +440,11 @@ better at FF.
   hold of the endpoint, and of every path through a swapped cell, stays at
   2 ps or more. A BUFx2 so swapped gives about 3.3 ps at SS for 1.3 ps at
   FF, where taking the buffer out would give about 1.9 ps at SS for each
-  ps at FF.
+  ps at FF. From run r28 on this step and the next run in passes, each
+  taking its targets again from the design as swapped so far, until a pass
+  adds no swap (three at most): on r27's layout the swaps of one endpoint
+  and the swapped capture registers pushed others below the goal, and a
+  second pass took 73 more endpoints with 56 more swaps.
 - Capture registers of the input paths still short of the setup goal:
   the register itself takes its SLVT twin where the hold at the register
   and on the paths that it launches stays at 2 ps or more. On the worst

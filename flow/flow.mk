@@ -61,7 +61,7 @@ $(call layout_stage,$(1),$(2),place,flow/common/detail_place.tcl,stitch)
 $(call layout_stage,$(1),$(2),cts,flow/common/clock_tree.tcl,place,flow/common/scan_reorder.tcl)
 $(call layout_stage,$(1),$(2),route,flow/common/route.tcl,cts)
 $(call layout_stage,$(1),$(2),eco,flow/common/eco.tcl,route,flow/common/port_window.tcl $(wildcard flow/$(1)/strips.tcl))
-$(call layout_stage,$(1),$(2),final,flow/common/final.tcl,eco,flow/common/trim.tcl)
+$(call layout_stage,$(1),$(2),final,flow/common/final.tcl,eco,flow/common/trim.tcl flow/common/sizing.tcl flow/common/session.tcl flow/common/swap_list.tcl)
 
 $(BUILD)/$(2)/final/$(2).def $(BUILD)/$(2)/final/$(2).v $(BUILD)/$(2)/final/$(2).gds: $(BUILD)/$(2)/db/final.odb
 

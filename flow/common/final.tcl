@@ -12,6 +12,26 @@ free_test_enables
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+# ------------------------------------------------ larger drivers by the timing tool
+# The layout tool reads the top's long wires faster than sign-off does, so
+# its repair leaves paths short: on run r27 it read an input path 22.7 ps
+# inside setup that sign-off read 2.8 ps short. The timing tool of the
+# threshold swaps reads the routed layout and lists larger buffers and
+# inverters for the paths within sizing_setup_margin of setup
+# (flow/common/sizing.tcl); only those cells are legalised, and their nets
+# are routed again ahead of fill.
+source $root/flow/common/swap_list.tcl
+if {[info exists sizing_setup_margin]} {
+  set sizing_dir $build_dir/sizing
+  file delete -force $sizing_dir
+  file mkdir $sizing_dir
+  write_def $sizing_dir/$design.def
+  exec env SIZING_DEF=$sizing_dir/$design.def SIZING_DIR=$sizing_dir \
+    {*}$::env(TIMING_TOOL) $root/flow/common/sizing.tcl >& $build_dir/logs/sizing.log
+  set resized [resize_cells $sizing_dir/sizes.tsv final $build_dir/reports/sizing_drc.rpt]
+  puts "final: $resized cells resized for the timing tool's setup reading"
+}
+
 # ------------------------------------------------ fill
 filler_placement $filler_cells
 global_connect
@@ -33,25 +53,7 @@ if {[info exists trim_port_paths] && $trim_port_paths} {
   file mkdir $trim_dir
   exec env TRIM_DEF=$build_dir/db/filled.def TRIM_DIR=$trim_dir \
     {*}$::env(TIMING_TOOL) $root/flow/common/trim.tcl >& $build_dir/logs/trim.log
-  set block [ord::get_db_block]
-  set list_file [open $trim_dir/swaps.tsv r]
-  set swapped 0
-  foreach line [split [read $list_file] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    lassign [split $line \t] name from to
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-      error "final: the swap list names $name as $from, which the layout does not hold"
-    }
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL" || ![$inst swapMaster $master]} {
-      error "final: $name could not take $to"
-    }
-    incr swapped
-  }
-  close $list_file
+  set swapped [llength [apply_swap_list $trim_dir/swaps.tsv final]]
   puts "final: $swapped cells swapped for their SLVT twins"
 }
 

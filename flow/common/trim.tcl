@@ -19,33 +19,10 @@
 
 source $::env(SETTINGS)
 set flow_corners {slow typical fast}
-set_thread_count $thread_count
-source $root/flow/common/libraries.tcl
-read_def $::env(TRIM_DEF)
-
-set out_dir $::env(TRIM_DIR)
-file mkdir $out_dir
-
-# ------------------------------------------------ parasitics
-# The technology LEF gives the cuts no resistance; the platform's wire
-# settings give one value a cut layer, which is set on the layers here.
-set rc_file [open $platform_dir/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
-  }
-}
-close $rc_file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/$design.spef
-}
-
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+set session_def $::env(TRIM_DEF)
+set session_dir $::env(TRIM_DIR)
+set out_dir     $session_dir
+source $root/flow/common/session.tcl
 
 # ------------------------------------------------ helpers
 set setup_goal [expr {[info exists trim_setup_margin] ? $trim_setup_margin : 2.0}]
@@ -55,34 +32,11 @@ set path_limit [expr {[info exists trim_path_limit]   ? $trim_path_limit   : 300
 # Endpoint slack in ps, worst over the corners. The pin's slack property is
 # used where it agrees with a path search on the first endpoint.
 set ::slack_by_property 0
-proc path_slack {pin side} {
-  set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return 1e9
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-proc property_slack {pin side} {
-  if {[catch {get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]} value]
-      || ![string is double -strict $value]} {
-    return ""
-  }
-  return $value
-}
 proc endpoint_slack {pin side} {
   if {$::slack_by_property} {
     return [property_slack $pin $side]
   }
   return [path_slack $pin $side]
-}
-
-proc write_swaps {file_name swaps} {
-  set list_file [open $file_name w]
-  puts $list_file "# instance\tfrom\tto (written by flow/common/trim.tcl)"
-  foreach swap $swaps {
-    puts $list_file [join $swap \t]
-  }
-  close $list_file
 }
 
 proc twin_of {master} {
@@ -117,6 +71,20 @@ puts "trim: before, setup [format %.2f $before_setup] ps, hold [format %.2f $bef
 # With trim_all_endpoints set, every path within the margin is a target,
 # not only those from the inputs: run r26 left one path between two
 # registers of the top 18.1 ps short, which no input swap reached.
+# The swaps of one endpoint, and the capture registers that the pass swaps,
+# change the clock leaves and the loads that other paths see: on run r27's
+# layout, after one pass, 73 endpoints lay within the margin again, and a
+# second pass took 56 more swaps. Each pass therefore takes the targets again
+# from the design as swapped so far, until a pass adds no swap (trim_passes
+# at most).
+set swaps {}
+set ::flop_done {}
+set started [clock seconds]
+set passes [expr {[info exists trim_passes] ? $trim_passes : 3}]
+set all_targets {}
+for {set pass 0} {$pass < $passes} {incr pass} {
+set swaps_before [llength $swaps]
+sta::find_timing_cmd 1
 set target_from [expr {[info exists trim_all_endpoints] && $trim_all_endpoints ? {} : [list -from [all_inputs]]}]
 set targets {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $setup_goal \
@@ -160,9 +128,7 @@ if {[llength $targets]} {
 # then gives back swaps while its hold is short of the margin, and takes more
 # while setup is short and hold has room.
 set step_estimate 3.3
-set swaps {}
 set met 0
-set started [clock seconds]
 proc swap_cell {name} {
   set inst [get_cells $name]
   set master [get_name [$inst cell]]
@@ -269,7 +235,6 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 # ------------------------------------------------ capture registers
-set ::flop_done {}
 # Registers that capture input paths still short of the setup goal take their
 # SLVT twin, whose setup time is shorter (3.2 ps at SS on the worst ingress
 # register of run r24, for 0.2 ps of hold), where hold at the register and on
@@ -336,13 +301,26 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+  lappend all_targets {*}$targets
+  puts "trim: pass $pass, [llength $targets] endpoints within $setup_goal ps, [expr {[llength $swaps] - $swaps_before}] swaps added"
+  if {![llength $targets] || [llength $swaps] == $swaps_before} {
+    break
+  }
+}
+
 set met 0
-foreach target $targets {
-  if {[endpoint_slack [lindex $target 0] max] >= 0} {
+set counted [dict create]
+foreach target $all_targets {
+  set endpoint [lindex $target 0]
+  if {[dict exists $counted $endpoint]} {
+    continue
+  }
+  dict set counted $endpoint 1
+  if {[endpoint_slack $endpoint max] >= 0} {
     incr met
   }
 }
-puts "trim: input paths done in [expr {[clock seconds] - $started}] s, [llength $swaps] swaps, $met endpoints meet setup"
+puts "trim: input paths done in [expr {[clock seconds] - $started}] s, [llength $swaps] swaps, $met of [dict size $counted] endpoints meet setup"
 puts "trim: setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 write_swaps $out_dir/swaps_inputs.tsv $swaps
 
@@ -554,7 +532,7 @@ foreach clock_name {clk} {
 sta::find_timing_cmd 1
 set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set after_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "trim: [llength $swaps] cells swapped, $met of [llength $targets] endpoints meet setup"
+puts "trim: [llength $swaps] cells swapped, $met of [dict size $counted] endpoints meet setup"
 puts "trim: after, setup [format %.2f $after_setup] ps, hold [format %.2f $after_hold] ps"
 
 write_swaps $out_dir/swaps.tsv $swaps

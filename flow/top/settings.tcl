@@ -179,6 +179,16 @@ set port_window_eco_early 20
 set port_window_rounds    2
 set port_window_buffer    BUFx4_ASAP7_75t_L
 
+# After the layout tool's repair on extracted wires, the final stage has its
+# timing tool resize buffers and inverters on the paths within
+# sizing_setup_margin ps of setup (flow/common/sizing.tcl): on run r27 the
+# layout tool, which reads the top's long wires faster than sign-off, read
+# an input path 22.7 ps inside setup that sign-off read 2.8 ps short, and
+# the final swaps found every cell on it SLVT. The hold margin is the timing
+# tool's, ahead of fill and the final swaps.
+set sizing_setup_margin   3.0
+set sizing_hold_margin    5.0
+
 # The edge strips' far net gets M8 straps of its own on the routed database
 # (flow/top/strips.tcl); M8 carries no signals. Drawn at the power stage
 # in a trial, the same straps changed the placement (placed slack -7.9
