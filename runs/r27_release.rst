@@ -105,6 +105,20 @@ LOCK PASS.
   scripts that follow the sign-off runs (drop of each instance, flat timing,
   timing table, scan shift, SLVT share, wells) had not run on r27.
 
+On the same build, after the top's run had been stopped: the project's
+scripts that ``make signoff`` runs after the sign-off runs were run one by
+one (``make`` with every built file held, so that nothing was rebuilt).
+slice-clock, slice-slvt, top-slvt (17.95% SLVT), slice-utilization,
+top-utilization, slice-scan-shift, top-scan-shift (16 chains, 8,425 flush
+cycles), sim-xcheck, slice-wells and top-wells pass. top-clock fails on
+skew: the top's flip-flops within 78.5 ps against 41.7 ps, the slices'
+registers 7.2 to 15.3 ps after the top's mean. top-flat fails: setup
+-2.0 ps at SS func on 1 endpoint, and hold -2.9 ps at FF on 2 endpoints,
+the outputs ``ing3_ready`` and ``ing1_ready``, whose registers the flat
+design clocks 70.6 ps before the mean of all its registers (319.6 against
+390.2 ps); shift at SS passes. The slack through a slice boundary is
++8.1 ps (setup at SS) and +17.5 ps (hold at FF).
+
 On the same build: ``make slice-gate top-gate`` read -9.5 ps and -7.2 ps
 after placement (5 of 5 rules each); ``make handoff handoff-check
 handoff-check-bad`` gathered both levels' views and passed 8 rules at SS and
