@@ -76,7 +76,27 @@ Findings:
 4 Sign-off parts
 ================
 
-SIGNOFF_PARTS
+A clean checkout of commit 3f619ce, built from an empty folder with ``make
+final slice-abstract``, gave routed, ECO and final reports, the swap and
+size lists and the final DEF equal to the trial's, and a slice GDS equal to
+r27's, byte for byte. The whole sign-off of this build is still to run.
+
+On the trial's layout, ``signoff run signoff/amf_top.toml --only
+slack,clocks,electrical`` gave (run r28, partial, its own output folder):
+
+- slack: every timing item passes, setup and hold in func and shift at SS,
+  TT and FF: setup +3.0 ps at SS func (worst at a clock gate's enable in
+  the request crossbar), hold +11.6 ps at FF func. Its one failure is the
+  pending row of r27's setup miss, which sign-off asks to be removed.
+- electrical: 13 of 13 items pass.
+- clocks: had not finished when this record was made.
+
+``make top-flat`` on the trial's sign-off netlist and wires (the slice's
+from r27's sign-off, whose GDS is the same): setup +3.0 ps at SS func and
+shift, hold -0.3 ps at FF on one endpoint, the output ``ing3_ready`` (r27:
+-2.9 ps on two). Flat timing takes the mean clock arrival over every
+register of the design, the slices' included, and the register of
+``ing3_ready`` is clocked 72.4 ps before it at FF (319.5 against 391.9 ps).
 
 5 What is left
 ==============

@@ -26,6 +26,16 @@ d460dce (runs/r27_release.rst). **The design is not signed off.**
 - The project's own skew of the top's flip-flops is 78.5 ps against 41.7 ps,
   and placed slack is -9.5 ps (slice) and -7.2 ps (top) before the trees.
 
+Run r28 (runs/r28_final_sizing.rst) is a trial of the final stage at
+commit 3f619ce, which resizes drivers on the paths near the setup limit and
+takes the threshold swaps in passes, on r27's ECO database. A clean
+checkout of that commit builds the same final layout again, byte for byte.
+Sign-off's slack, clocks and electrical checks alone (`--only`, so no
+verdict) ran on the trial's layout: every timing item passes, setup
++3.0 ps at SS and hold +11.6 ps at FF, and electrical passes; the clocks
+check had not finished when this revision was made. The whole sign-off of
+r28 has not run.
+
 Each miss stands in signoff/pending with its cause and the attempts made.
 
 ## Targets and results
@@ -37,11 +47,12 @@ clock-segments readme-image` on the same build.
 | Target | Limit | Result |
 |---|---|---|
 | Setup and hold, SS and FF, func and shift, slice | met | met (SIGNOFF PASS amf_slice) |
-| Setup at SS, top, func | met | -2.8 ps on 7 of 67,986 endpoints (r26: -18.1 ps on 1) |
+| Setup at SS, top, func | met | -2.8 ps on 7 of 67,986 endpoints (r26: -18.1 ps on 1); r28 trial, slack check alone: met, +3.0 ps |
 | Hold, top | met | met |
 | Port registers within the window of the mean (top clocks check) | 41.65 ps | not run by sign-off on r27; 26.31 ps by the final stage's timing tool (r26 sign-off: 49.0 ps) |
 | Static drop, top with its slices, measured power | 1.6% | not run on r27; r26: 1.63% VDD, 2.64% VSS |
 | Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps (510.3 to 588.8 ps at SS) |
+| Flat timing, top with its slices (own script) | met | setup -2.0 ps on 1 endpoint, hold -2.9 ps on 2 outputs; r28 trial: setup met, hold -0.3 ps on 1 output |
 | Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps |
 | Sustained hit rate, eight slices | 3,960 a 1,000 cycles | 3,989 |
 | Local-hit latency | 8 cycles | 8 |
