@@ -40,4 +40,5 @@ r24  ``amf_top``    sign-off parts  -15.7          -1.3k      +2.3   -         0
 r25  ``amf_top``    sign-off        -16.1          -1.2k      +2.2   -         0      20,664            clock step mended: clocks pass; 175 SLVT capture regs
 r26  both           sign-off        +18.1 / -18.1  0 / -18    met    -         0      5,734 / 20,751    west clk entry, centred bumps; 1 endpoint misses
 r27  both           sign-off parts  +18.1 / -2.8   0 / -4.5   met    -         0      5,734 / -         release run: ECO port window, strip straps, all swaps
+r28  ``amf_top``    sign-off parts  +3.0           0          +11.6  -         0      20,813            final-stage sizing, swap passes: slack passes
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================
