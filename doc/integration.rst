@@ -321,9 +321,12 @@ placed I/O, and sign-off has not been run on the hand-off.
 ============
 
 The top does not sign off, while the slice does (SIGNOFF PASS amf_slice on
-run r27). On run r27 the top's sign-off had passed its lvs, drc, power,
-electrical and gate-level checks, and its drop, clocks, exceptions, sdc,
-routing and levels checks had not finished when these notes were written.
+run r27). On run r27 the top's sign-off passed its lvs, drc, power,
+electrical and gate-level checks; its whole run was stopped before the
+last checks, which then ran alone on the same build: clocks, exceptions,
+constrained and sdc pass, the drop check reads 1.63% on VDD against 1.6%
+and passes VSS at 1.58%, and the routing and levels checks had not
+finished when these notes were written.
 The rows of the sign-off pending list are listed below, each with the run
 that gave its figure.
 
@@ -333,10 +336,8 @@ Item                          Figure                                          Li
 Setup of the top, SS func     -2.8 ps on 7 of 67,986 endpoints, hold met      met           r27
                               (r28 trial, slack check alone: met, +3.0 ps)
 Flat timing of the top        hold -0.3 ps at FF on ``ing3_ready``            met           r28
-Static drop of the top        1.63% on VDD, 2.64% on VSS at measured power    1.6%          r26
-                              (r27 adds the strips' straps; not yet read)
-Port registers' window        49.0 ps at SS (r26); 26.31 ps by the final      41.65 ps      r26, r27
-                              stage's timing tool on r27
+Static drop of the top        1.63% on VDD at the east end of the spine's     1.6%          r27
+                              rows; 1.58% on VSS
 Skew of the top's flip-flops  78.5 ps at SS by make clock-segments            41.7 ps       r27
 Placed setup of the slice     -9.5 ps at SS, +18.1 ps once routed             met           r27
 Placed setup of the top       -7.2 ps at SS                                   met           r27

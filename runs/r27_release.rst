@@ -100,10 +100,21 @@ LOCK PASS.
   endpoints (-4.5 ps in all), worst from ``hm0_rsp_valid`` into
   ``u_hm0_response.write_point[0]``; the other 41 items, hold among them,
   pass. The ir, clocks, exceptions, constrained, sdc, routing and levels
-  checks had not finished when this record was made (three hours into the
-  top's run), so the top has no verdict line on record, and the project's
-  scripts that follow the sign-off runs (drop of each instance, flat timing,
-  timing table, scan shift, SLVT share, wells) had not run on r27.
+  checks had not finished when the session that ran it ended (three hours
+  into the top's run), so the top has no verdict line on record. Those
+  checks then ran alone on the same build (``signoff run
+  signoff/amf_top.toml --only ir,clocks,exceptions,constrained,sdc,routing,levels``,
+  output folder of its own): clocks, exceptions, constrained and sdc pass,
+  and clocks asks for its pending row to go; ir is open, 1.63% on VDD
+  (11.4 mV at ``clkbuf_leaf_407_clk``, 236.1, 270.8 um) against 1.6%, with
+  VSS at 1.58% (r26: 2.64%). Only seven VDD nodes exceed the limit, all
+  within 0.7 um of the east end of the spine's rows (x = 236.84 um, beside
+  the east column's halo), where the M1 and M2 rails are fed from one
+  side. The routing and levels checks had not finished when this record
+  was made (excerpt: ``runs/excerpts/r27_amf_top_signoff_rest.txt``).
+  ``make top-ir`` on those drop results then passed 24 of 24 rules: each
+  slice instance within 2.66% (VSS, ``g_slice[6]``) and the top's own cells
+  within 2.03% (VDD) at 1.25 times the power, against 3%.
 
 On the same build, after the top's run had been stopped: the project's
 scripts that ``make signoff`` runs after the sign-off runs were run one by
@@ -133,9 +144,10 @@ SS from 510.3 to 588.8 ps (mean 551.4), the slices' flip-flops at 564.0 ps.
   memory response unit and on ingress capture paths; the final stage's
   swaps took the timing tool's reading from -15.0 to -4.1 ps and ran out of
   LVT cells with hold to spare on those paths.
-- Drop: the strips' straps address the west strip's VSS (r26: 2.64%); the
-  VDD worst of r26, 1.63% at a clock buffer of the spine under a VDD column,
-  is not addressed by them. Sign-off's drop item of r27 is still to be read.
-- Clocks: the timing tool reads the port registers within 26.31 ps of the
-  mean; sign-off's clocks item of r27 is still to be read.
+- Drop: the strips' straps took VSS from 2.64% to 1.58%. VDD reads 1.63%,
+  the same as r26, at the east end of the spine's rows; the next step at
+  that cause is to feed the rails' ends there, with a strap pair or via
+  stacks at each end of the spine's rows.
+- Clocks: pass at sign-off (the timing tool read the port registers within
+  26.31 ps of the mean).
 - The top's flip-flops spread over 78.5 ps against the project's 41.7 ps.

@@ -89,7 +89,8 @@ slack,clocks,electrical`` gave (run r28, partial, its own output folder):
   the request crossbar), hold +11.6 ps at FF func. Its one failure is the
   pending row of r27's setup miss, which sign-off asks to be removed.
 - electrical: 13 of 13 items pass.
-- clocks: had not finished when this record was made.
+- clocks: had not finished when this record was made (excerpt:
+  ``runs/excerpts/r28_amf_top_signoff_parts.txt``).
 
 ``make top-flat`` on the trial's sign-off netlist and wires (the slice's
 from r27's sign-off, whose GDS is the same): setup +3.0 ps at SS func and

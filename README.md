@@ -19,10 +19,12 @@ d460dce (runs/r27_release.rst). **The design is not signed off.**
   the workspace, where `signoff lock` passes).
 - `amf_top`: not signed off. Setup misses by 2.8 ps at SS on 7 of 67,986
   endpoints (-4.5 ps in all); hold is met; lvs, drc, power, electrical,
-  gatesim, equiv and mutants pass. The drop, clocks, exceptions, sdc,
-  routing and levels checks had not run when this revision was made, so the
-  top has no verdict line on record; r26 read the drop at 1.63% on VDD and
-  2.64% on VSS against 1.6%.
+  gatesim, equiv and mutants pass. The whole run was stopped with the
+  session before its last checks; those were run alone on the same build
+  afterwards (`--only`): clocks, exceptions, constrained and sdc pass, and
+  the drop reads 1.63% on VDD (fails by 0.03 points, at the east end of
+  the spine's rows) and 1.58% on VSS (passes; r26: 2.64%) against 1.6%.
+  So the top has no verdict line on record.
 - The project's own skew of the top's flip-flops is 78.5 ps against 41.7 ps,
   and placed slack is -9.5 ps (slice) and -7.2 ps (top) before the trees.
 
@@ -49,8 +51,8 @@ clock-segments readme-image` on the same build.
 | Setup and hold, SS and FF, func and shift, slice | met | met (SIGNOFF PASS amf_slice) |
 | Setup at SS, top, func | met | -2.8 ps on 7 of 67,986 endpoints (r26: -18.1 ps on 1); r28 trial, slack check alone: met, +3.0 ps |
 | Hold, top | met | met |
-| Port registers within the window of the mean (top clocks check) | 41.65 ps | not run by sign-off on r27; 26.31 ps by the final stage's timing tool (r26 sign-off: 49.0 ps) |
-| Static drop, top with its slices, measured power | 1.6% | not run on r27; r26: 1.63% VDD, 2.64% VSS |
+| Port registers within the window of the mean (top clocks check) | 41.65 ps | passes (sign-off's clocks check alone on the r27 build; r26: 49.0 ps); 26.31 ps by the final stage's timing tool |
+| Static drop, top with its slices, measured power | 1.6% | 1.63% VDD, 1.58% VSS (drop check alone on the r27 build; r26: 2.64% VSS) |
 | Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps (510.3 to 588.8 ps at SS) |
 | Flat timing, top with its slices (own script) | met | setup -2.0 ps on 1 endpoint, hold -2.9 ps on 2 outputs; r28 trial: setup met, hold -0.3 ps on 1 output |
 | Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps |
