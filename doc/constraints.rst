@@ -204,9 +204,18 @@ Each exception stands in the files with its reason above it.
      - The resets are asynchronous at their pins and reach only the reset
        synchronizers. The zero delay gives the timer an arrival, and the
        bound is what holds.
+   * - Setup false path to the ``scan_in`` pins of the slices
+     - ``func``
+     - top
+     - ``scan_en`` is held at 0, so those pins reach nothing that the
+       slices' outputs or registers depend on. This is shown by the slices'
+       equivalence with ``scan_en`` held at 0 (final netlist against the
+       RTL, which reads no ``scan_in``). The shift mode times the paths, and
+       hold stays.
 
-No setup false path, multicycle path or clock group is used. The longest
-maximum delay is one core period, 833 ps.
+No multicycle path or clock group is used, and the false path to the slices'
+``scan_in`` pins is the only setup false path. The longest maximum delay is
+one core period, 833 ps.
 
 7 Synthesis
 ===========

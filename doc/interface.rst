@@ -75,7 +75,8 @@ Ingress request (128)       opcode 2 (0 TAS, 1 FOR, 2 and 3 reserved), initiator
                             tag 16, reserved 2, word address 40, operand 64
 Acknowledge (96)            status 2, lane 2, initiator 4, request tag 16, reserved 8,
                             old value 64
-Host-memory request (128)   opcode 2, tag 8, reserved 14, word address 40, mask 64
+Host-memory request (128)   opcode 2 (that of the request, 0 TAS or 1 FOR; host memory applies
+                            the mask either way), tag 8, reserved 14, word address 40, mask 64
 Host-memory response (80)   tag 8, status 2, reserved 6, old word 64
 Put/fence (64)              type 2 (0 put, 1 fence, 2 and 3 reserved), initiator 4, fence
                             tag 16, reserved 2, word address 40
@@ -188,6 +189,9 @@ Address         Name    Access  Reset       Contents
                                             bits 39:32 of the last word address
 ==============  ======  ======  ==========  ==============================================
 
+Bits that the table does not name read as 0 and ignore writes, and FLUSH reads
+as 0.
+
 There are 16 regions (r = 0 to 15). A word address ``a`` is registered when
 some region r is valid with ``base_r <= a <= limit_r``. A write to any
 register of a valid region, including one that clears its valid bit, also
@@ -259,7 +263,9 @@ A region change or flush                       The cache is emptied. Requests to
 ========
 
 Each reset is asynchronous at its pin and acts in its own clock domain. No
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. A low pulse of
+either reset, down to the minimum pulse width of the cells, resets its whole
+domain, even one shorter than a cycle of its clock.
 
 A core reset (``rst_n`` low) with ``reg_clk`` running empties the cache, the
 summary, the pending tables, the VOQs and every queue, clears the regions,

@@ -225,9 +225,11 @@ B        a[8:0] bit-reversed, {a[12:9], a[17:13]}, {a[19:18], a[26:20]},
 ---------------
 
 A fill inserts its word into the current generation. A counter counts the
-inserts of the current generation. When a fence arrives, or an insert brings
-the count to the threshold, the older generation is cleared in one cycle and
-becomes the current one, and the count restarts. A threshold of 0 acts as 1.
+inserts of the current generation. When a fence arrives, or an insert switches
+the generation, the older generation is cleared in one cycle and becomes the
+current one, and the count restarts. An insert switches the generation when
+it brings the count to ``gen_threshold`` or above, so after GENTH is lowered
+to or below the count the next insert switches. A threshold of 0 acts as 1.
 An insert in the cycle of a switch still lands in the old current generation,
 which is not the one cleared. A flush clears both generations and the count.
 ``gen_switch``, ``flush`` and ``gen_threshold`` are registered at the slice

@@ -269,9 +269,12 @@ The summary has two generations of 1,024 bits and two hash functions. Each
 hash function indexes its own 512-bit half of a generation. A lookup is
 positive when both indices are set in either generation. A fill that writes
 the cache inserts its word into the current generation. A flush does not
-cancel a fill already in flight. When a fence arrives, or the current
-generation has taken ``gen_threshold`` inserts (512 after reset), the older
-generation is cleared and becomes the current one. Generation 0 is current
+cancel a fill already in flight. When a fence arrives, or an insert switches
+the generation, the older generation is cleared and becomes the current one.
+An insert switches the generation when it brings the count of inserts into
+the current generation to ``gen_threshold`` (512 after reset) or above, so
+after GENTH is lowered to or below the count the next insert switches.
+Generation 0 is current
 after a reset or a flush. A word inserted into the current generation
 therefore stays positive until the second switch after its insert. A word whose lookup is
 negative is treated as a miss, and its response refills it in place.
