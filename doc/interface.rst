@@ -275,12 +275,17 @@ reset with the core, so no response from before the reset arrives after it.
 ``ing<p>_ready``, ``pf_ready`` and ``hm<k>_rsp_ready`` are low and every valid
 output is low from the first edge of ``clk`` with ``rst_n`` low until at least
 two cycles after ``rst_n`` rises. A data output is defined only while its
-valid is high, and may be unknown after a reset until its first transfer. A register access that the core had not yet
-carried out gets no ``reg_ack`` while the core is in reset, and is carried out
-on the reset state once the core has left reset. An access that the core
-finished before the reset can still be acknowledged in the first two
-``reg_clk`` cycles of the reset, because its completion is already crossing
-to ``reg_clk``.
+valid is high, and may be unknown after a reset until its first transfer.
+
+A register access that the core had not yet carried out gets no ``reg_ack``
+while the core is in reset, and is carried out on the reset state once the
+core has left reset. An access that the core carried out before the reset is
+never carried out again, however long the reset and wherever it falls in the
+handshake, and a read returns the value that it read before the reset. If its
+``reg_ack`` has not yet risen, it rises within the first two ``reg_clk``
+cycles that follow the first edge of ``clk`` with ``rst_n`` low, because the
+completion is already crossing to ``reg_clk``, or else after the core has left
+reset.
 
 A register reset (``reg_rst_n`` low) with ``clk`` running lowers ``reg_ack``
 and abandons any access in progress. A write abandoned so may or may not take

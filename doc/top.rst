@@ -390,15 +390,23 @@ cycle, when done rises. Only wires therefore cross between the clocks, and
 each is stable for at least a cycle of the reading clock before it is used.
 Done crosses back through a synchronizer.
 
-A core reset clears done. An access still requested then is copied and
-served again on the reset state once the core leaves reset, so it gets its
-``reg_ack`` only after that. A register reset returns the bridge to idle, and
-the next access waits until the core has dropped done for the abandoned one.
+A flip-flop in the core marks the access as served. It has no core reset and
+is cleared only when the synchronized request falls, so an access that the
+core served before a core reset is never served again, and the read data
+register, which only the serving cycle loads, holds through the reset. Done is
+cleared by the core reset and rises again from the served flag once the core
+leaves it, so an access that was served but not yet acknowledged gets its
+``reg_ack`` then. An access still requested but not yet served is copied and
+served on the reset state once the core leaves reset.
 
 Done takes two ``reg_clk`` cycles to cross. A core reset that starts in those
 two cycles after the core served an access does not stop that access's
 ``reg_ack``, which can then rise while the core is in reset, with the result
-of the access served before the reset.
+of the access served before the reset. A register reset returns the bridge to
+idle, and the next access waits until the core has dropped done for the
+abandoned one. Between two accesses the request is low for at least a
+``reg_clk`` cycle (12 cycles of ``clk``), so the core always sees it fall and
+clears the served flag, even while a core reset holds done low.
 
 9.2 Register file
 -----------------

@@ -146,8 +146,9 @@ Completions                     one for each put or fence, none unknown, reserve
                                 40 cycles where the run says so
 Reset                           ready, valid and ``hm<k>_rsp_ready`` outputs low from the
                                 first edge of ``clk`` with ``rst_n`` low until two edges after
-                                it rises, ``reg_ack`` low during a register reset and never
-                                rising while the core is in reset
+                                it rises, ``reg_ack`` low during a register reset, and rising
+                                in a core reset only within the two ``reg_clk`` edges after its
+                                first ``clk`` edge
 Register port                   ``reg_ack`` rises only with ``reg_req``, stays high while
                                 ``reg_req`` is high, ``reg_rdata`` stable while ``reg_ack`` is
                                 high, read values as expected
@@ -272,6 +273,18 @@ number of requests by status, memory requests, memory errors and completions.
      - Register reset in mid-traffic during a write, with the port idle and
        during a read, each followed by an access in the first ``reg_clk``
        cycle after it. Traffic must go on, regions and counters are kept.
+     -
+     - interface 4.4, 7
+     -
+   * - ``+test=reg_held_reset``
+     - A LIMHI write with the valid bit and a GENTH write, each acknowledged
+       with ``reg_req`` held, then a core reset 2, 3 or 5 ``reg_clk`` cycles
+       after ``reg_ack`` and ``reg_req`` lowered about 120 ``clk`` cycles after
+       the release. The region must read 0 and a FOR to its words must get
+       status 2 without a host-memory request, and GENTH must read 512. A
+       reset swept in 2.5 ns steps from ``reg_req`` rising to past
+       ``reg_ack`` over 25 accesses. A held NLOCAL read whose ``reg_rdata``
+       must not change while ``reg_ack`` is high.
      -
      - interface 4.4, 7
      -

@@ -95,9 +95,10 @@ from   = ["u_reg_bridge.request", "u_reg_file.done"]
 reason = "handshake of the register access"
 
 # The access fields are held from before request rises until done has come
-# back, and the core copies them on the clock gate that request_sync opens;
-# the read data is held by the core while done is high and taken on the
-# clock gate that done_sync opens.
+# back, and the core copies them on the clock gate that request_sync opens.
+# The read data is loaded only by an access that is not yet served, and
+# holds from then until request falls, through a core reset too, so it is
+# stable whenever the clock gate that done_sync opens takes it.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bridge.access_write", "u_reg_bridge.access_addr", "u_reg_bridge.access_wdata"]
@@ -108,7 +109,7 @@ reason = "access fields, held through the handshake and copied behind request_sy
 scheme = "qualified"
 from   = ["u_reg_file.core_rdata"]
 to     = ["u_reg_bridge.reg_rdata"]
-reason = "read data, held through the handshake and taken behind done_sync"
+reason = "read data, held from the access until request falls and taken behind done_sync"
 
 # ---------------------------------------------------------------- power
 [power]
