@@ -10,7 +10,8 @@ SIM_FILES   := $(RTL_ALL) $(MACRO_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 SIM_PERIOD  := +period_ns=0.833
 
 SIM_RUNS := workload_hit_storm hit_latency all_miss hot_word puts_fences regions_errors \
-            registers core_reset reg_reset memory_errors_backpressure random_mix_1 random_mix_2
+            registers core_reset reg_reset reg_held_reset memory_errors_backpressure random_mix_1 \
+            random_mix_2
 
 # Runs that hold no assumption of eight slices, for the five-slice build
 SIM_RUNS_5 := hit_latency all_miss regions_errors random_mix_1
