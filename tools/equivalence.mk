@@ -48,12 +48,13 @@ endef
 $(eval $(call eqcheck_level,amf_slice,$(SLICE_SOURCES),))
 $(eval $(call eqcheck_level,amf_top,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
 
-# ------------------------------------------------ placed netlists
-# The placed netlist holds scan flip-flops, repair buffers and resized cells
-# of every threshold, so its job reads the RVT views too and holds scan_en
-# and scan_in at 0. The chains are stitched by location, so scan_out comes
-# off the reference and off a copy of the netlist.
+# ------------------------------------------------ placed and routed netlists
+# The placed and routed netlists hold scan flip-flops, repair buffers and
+# resized cells of every threshold, so their jobs read the RVT views too and
+# hold scan_en and scan_in at 0. The chains are stitched by location, so
+# scan_out comes off the reference and off a copy of the netlist.
 .PHONY: equivalence-placed equivalence-placed-slice equivalence-placed-top
+.PHONY: equivalence-routed equivalence-routed-slice equivalence-routed-top
 
 equivalence-placed: equivalence-placed-slice equivalence-placed-top
 
@@ -61,19 +62,29 @@ equivalence-placed-slice: $(BUILD)/eqcheck/amf_slice_placed/report.json
 
 equivalence-placed-top: $(BUILD)/eqcheck/amf_top_placed/report.json
 
-define eqcheck_placed
-$(BUILD)/eqcheck/$(1)_placed/report.json: $(BUILD)/$(1)/db/place.odb tools/eqcheck/$(1)_placed.yaml scripts/unscan_netlist.py $(2)
-	rm -rf $$(EQCHECK_DIR)/$(1)_placed
-	mkdir -p $$(EQCHECK_DIR)/$(1)_placed/in
-	gatesyn ref --top $(1) $$(addprefix --lib ,$$(REFERENCE_LIBS)) $(3) \
-	  --findings $$(EQCHECK_DIR)/$(1)_placed/in/reference.findings \
-	  --remove-port scan_out -o $$(EQCHECK_DIR)/$(1)_placed/in/reference.v $(2)
-	scripts/unscan_netlist.py $(BUILD)/$(1)/db/place.v $$(EQCHECK_DIR)/$(1)_placed/in/place.v
-	cp -al $(BUILD)/$(1)/synth/stages $$(EQCHECK_DIR)/$(1)_placed/in/
-	sed 's#[$$$$]FLOW_HOME#$(FLOW_HOME)#g' tools/eqcheck/$(1)_placed.yaml > $$(EQCHECK_DIR)/$(1)_placed/job.yaml
-	cd $$(EQCHECK_DIR)/$(1)_placed && eqcheck --config job.yaml > run.log 2>&1 || { $$(eqcheck_failed); }
-	tail -1 $$(EQCHECK_DIR)/$(1)_placed/run.log
+equivalence-routed: equivalence-routed-slice equivalence-routed-top
+
+equivalence-routed-slice: $(BUILD)/eqcheck/amf_slice_routed/report.json
+
+equivalence-routed-top: $(BUILD)/eqcheck/amf_top_routed/report.json
+
+# Arguments: level, job name, netlist, RTL sources, further options of the
+# reference.
+define eqcheck_layout
+$(BUILD)/eqcheck/$(2)/report.json: $(3) tools/eqcheck/$(1)_placed.yaml scripts/unscan_netlist.py $(4)
+	rm -rf $$(EQCHECK_DIR)/$(2)
+	mkdir -p $$(EQCHECK_DIR)/$(2)/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(REFERENCE_LIBS)) $(5) \
+	  --findings $$(EQCHECK_DIR)/$(2)/in/reference.findings \
+	  --remove-port scan_out -o $$(EQCHECK_DIR)/$(2)/in/reference.v $(4)
+	scripts/unscan_netlist.py $(3) $$(EQCHECK_DIR)/$(2)/in/netlist.v
+	cp -al $(BUILD)/$(1)/synth/stages $$(EQCHECK_DIR)/$(2)/in/
+	sed 's#[$$$$]FLOW_HOME#$(FLOW_HOME)#g' tools/eqcheck/$(1)_placed.yaml > $$(EQCHECK_DIR)/$(2)/job.yaml
+	cd $$(EQCHECK_DIR)/$(2) && eqcheck --config job.yaml > run.log 2>&1 || { $$(eqcheck_failed); }
+	tail -1 $$(EQCHECK_DIR)/$(2)/run.log
 endef
 
-$(eval $(call eqcheck_placed,amf_slice,$(SLICE_SOURCES),))
-$(eval $(call eqcheck_placed,amf_top,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
+$(eval $(call eqcheck_layout,amf_slice,amf_slice_placed,$(BUILD)/amf_slice/db/place.v,$(SLICE_SOURCES),))
+$(eval $(call eqcheck_layout,amf_top,amf_top_placed,$(BUILD)/amf_top/db/place.v,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))
+$(eval $(call eqcheck_layout,amf_slice,amf_slice_routed,$(BUILD)/amf_slice/final/amf_slice.v,$(SLICE_SOURCES),))
+$(eval $(call eqcheck_layout,amf_top,amf_top_routed,$(BUILD)/amf_top/final/amf_top.v,$(TOP_SOURCES) $(SLICE_PORTS),--blackbox amf_slice))

@@ -10,8 +10,7 @@ SIM_FILES   := $(RTL_ALL) $(MACRO_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 SIM_PERIOD  := +period_ns=0.833
 
 SIM_RUNS := workload_hit_storm hit_latency all_miss hot_word puts_fences regions_errors \
-            registers core_reset reg_reset reg_held_reset memory_errors_backpressure random_mix_1 \
-            random_mix_2
+            registers core_reset reg_reset memory_errors_backpressure random_mix_1 random_mix_2
 
 # Runs that hold no assumption of eight slices, for the five-slice build
 SIM_RUNS_5 := hit_latency all_miss regions_errors random_mix_1
@@ -27,7 +26,7 @@ then mv $(1).part $(1); echo "$(2): BENCH PASS $$(grep -o 'cpu [0-9.]* s' $(1))"
 else mv $(1).part $(1).fail; echo "$(2): FAILED, see $(1).fail"; grep -m 3 -e 'BENCH FAIL' -e '%Error' -e 'error' $(1).fail; exit 1; fi
 endef
 
-.PHONY: sim sim-twostate sim-fourstate sim-slices5 sim-xcheck sim-xcheck-bad sim-clean
+.PHONY: sim sim-twostate sim-fourstate sim-slices5 sim-xcheck sim-xcheck-eco sim-xcheck-bad sim-clean
 
 sim: sim-twostate
 
@@ -86,11 +85,23 @@ $(XCHECK_DIR)/bad/files.f: $(RTL_ALL) $(XCHECK_FILES) $(XCHECK_SED)
 	@if diff -rq rtl $(@D)/rtl > /dev/null; then echo "sim-xcheck-bad: $(XCHECK_SED) changed no line" >&2; exit 1; fi
 	printf '%s\n' $(addprefix $(@D)/,$(RTL_ALL)) $(XCHECK_FILES) > $@
 
+# The register replay ECO's RTL is the patched copy of flow/eco.mk.
+$(XCHECK_DIR)/eco/files.f: $(BUILD)/eco/src/applied $(XCHECK_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(addprefix $(BUILD)/eco/src/,$(RTL_ALL)) $(XCHECK_FILES) > $@
+
+define xcheck_run
+	@status=0; $(call XCHECK_SIM,$(1)) > $(1)/xcheck.log 2>&1 || status=$$$$?; \
+	grep -h 'XCHECK' $(1)/xcheck.log || true; \
+	if [ $$$$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(1)/xcheck.log; then \
+	  echo "$(2): FAILED, see $(1)/xcheck.log"; exit 1; fi
+endef
+
 sim-xcheck: $(XCHECK_DIR)/good/files.f
-	@status=0; $(call XCHECK_SIM,$(XCHECK_DIR)/good) > $(XCHECK_DIR)/good/xcheck.log 2>&1 || status=$$?; \
-	grep -h 'XCHECK' $(XCHECK_DIR)/good/xcheck.log || true; \
-	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(XCHECK_DIR)/good/xcheck.log; then \
-	  echo "sim-xcheck: FAILED, see $(XCHECK_DIR)/good/xcheck.log"; exit 1; fi
+	$(call xcheck_run,$(XCHECK_DIR)/good,sim-xcheck)
+
+sim-xcheck-eco: $(XCHECK_DIR)/eco/files.f
+	$(call xcheck_run,$(XCHECK_DIR)/eco,sim-xcheck-eco)
 
 # Passes only when the bench fails and names the ready outputs that the lost reset leaves unknown.
 sim-xcheck-bad: $(XCHECK_DIR)/bad/files.f

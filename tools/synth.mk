@@ -56,3 +56,14 @@ synth-report: synth
 	  grep -h "FLOW-040" $(BUILD)/$$level/synth/synth.log; \
 	  cat $(BUILD)/$$level/synth/reports/units.txt $(BUILD)/$$level/synth/reports/threshold.txt; \
 	done
+
+# ------------------------------------------------ register replay ECO
+# The ECO's RTL, a patched copy (flow/eco.mk), synthesized as the top is, so
+# that sign-off compares the ECO's layout with it.
+ECO_SYNTH       := $(BUILD)/eco/synth
+ECO_TOP_SOURCES := $(addprefix $(BUILD)/eco/src/,$(TOP_SOURCES))
+
+$(ECO_SYNTH)/amf_top.v: $(BUILD)/eco/src/applied $(TOP_SLICE)
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	gatesyn $(SYNTH_SCRIPT) amf_top $(ECO_SYNTH) $(ECO_TOP_SOURCES) $(TOP_SLICE) 2>&1 | tee $(ECO_SYNTH)/synth.log
