@@ -32,6 +32,11 @@ RTL_TOP    := $(sort $(wildcard rtl/top/*.sv)) rtl/amf_top.sv
 RTL_ALL    := $(RTL_PKG) $(RTL_LIB) $(RTL_SLICE) $(RTL_TOP)
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
+# The folder of each level's layout. The checks of the ECO give the top's as
+# the ECO's own (flow/eco.mk).
+amf_slice_DIR ?= $(BUILD)/amf_slice
+amf_top_DIR   ?= $(BUILD)/amf_top
+
 # ------------------------------------------------------------------ tool and stage fragments
 -include tools/synth.mk
 -include tools/sim.mk
@@ -42,6 +47,7 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 -include flow/checks.mk
 -include flow/scan.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------ integration gate
@@ -59,6 +65,23 @@ endef
 $(eval $(call stage_gate,slice,amf_slice,constraints/amf_slice.func.sdc))
 $(eval $(call stage_gate,top,amf_top,constraints/amf_top.func.sdc))
 
+# Routed nets, the router's own DRC and slack in both modes, on each level's
+# final layout and on the ECO's.
+define route_gate
+.PHONY: $(1)
+$(1): $(4)/db/final.odb
+	@status=0; for mode in func shift; do \
+	  SETTINGS=flow/$(2)/settings.tcl BUILD_DIR=$(abspath $(4)) CHECK_STAGE=final \
+	  CHECK_DB=$(abspath $(4))/db/final.odb SDC_FILE=$(abspath constraints)/$(3).$$$$mode.sdc \
+	  $$(PNR) scripts/check_stage.tcl > $(4)/logs/route_gate_$$$$mode.log 2>&1 || status=1; \
+	  echo "mode $$$$mode:"; grep -E "^(PASS|FAIL) |check_stage:" $(4)/logs/route_gate_$$$$mode.log; \
+	done; exit $$$$status
+endef
+
+$(eval $(call route_gate,slice-route-gate,slice,amf_slice,$(BUILD)/amf_slice))
+$(eval $(call route_gate,top-route-gate,top,amf_top,$(BUILD)/amf_top))
+$(eval $(call route_gate,eco-gate,top,amf_top,$(BUILD)/amf_top_eco))
+
 # The gate must fail on a clock that the placed slice cannot meet.
 .PHONY: check-stage-bad
 check-stage-bad: $(BUILD)/amf_slice/db/place.odb
@@ -69,6 +92,18 @@ check-stage-bad: $(BUILD)/amf_slice/db/place.odb
 	  echo "check-stage-bad: the fast clock passed the gate" >&2; exit 1; fi
 	@grep "^FAIL  placed_slack:" $(BUILD)/amf_slice/logs/gate_bad.log
 	@echo "check-stage-bad: the fast clock fails on placed_slack as it must"
+
+# The routed gate must fail on a shifted flip-flop and a net without wire.
+.PHONY: check-route-bad
+check-route-bad: $(BUILD)/amf_slice/db/final.odb
+	@if SETTINGS=flow/slice/settings.tcl BUILD_DIR=$(abspath $(BUILD))/amf_slice CHECK_STAGE=final \
+	  CHECK_DB=$(abspath $(BUILD))/amf_slice/db/final.odb SDC_FILE=$(abspath constraints/amf_slice.func.sdc) \
+	  CHECK_EDIT=$(abspath tests/cases/route_damage.tcl) \
+	  $(PNR) scripts/check_stage.tcl > $(BUILD)/amf_slice/logs/route_gate_bad.log 2>&1; then \
+	  echo "check-route-bad: the damaged layout passed the gate" >&2; exit 1; fi
+	@grep "^FAIL  routed_nets:" $(BUILD)/amf_slice/logs/route_gate_bad.log
+	@grep "^FAIL  router_drc:" $(BUILD)/amf_slice/logs/route_gate_bad.log
+	@echo "check-route-bad: the damaged layout fails on routed_nets and router_drc as it must"
 
 # ------------------------------------------------------------------ README picture
 # The small picture of the routed top in the README. Cells narrower than a
@@ -103,14 +138,14 @@ record:
 	signoff run signoff/amf_slice.toml --record --out $(SIGNOFF_OUT)/amf_slice
 	signoff run signoff/amf_top.toml --record --out $(SIGNOFF_OUT)/amf_top
 
-# Both levels are rebuilt to their final layouts and run whole, the slice
-# first and one run at a time, and then the project's own layout and test
-# scripts. Every part runs even when an earlier one fails.
-SIGNOFF_SCRIPTS := slice-clock top-clock slice-slvt top-slvt slice-utilization top-utilization \
-                   top-ir top-flat timing-table slice-scan-shift top-scan-shift sim-xcheck slice-wells top-wells
+# Both levels are rebuilt to their final layouts, the top with the register
+# replay ECO, and run whole, the slice first and one run at a time, and then
+# the project's own layout and test scripts, the top's on the ECO's layout.
+# Every part runs even when an earlier one fails.
+SIGNOFF_SCRIPTS := slice-clock slice-slvt slice-utilization slice-scan-shift slice-wells sim-xcheck-eco eco-checks
 
-signoff: final slice-abstract
-	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-top || status=1; \
+signoff: final slice-abstract eco
+	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-eco || status=1; \
 	  for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; exit $$status
 
 # ------------------------------------------------------------------ continuous integration

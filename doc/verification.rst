@@ -276,7 +276,7 @@ number of requests by status, memory requests, memory errors and completions.
      -
      - interface 4.4, 7
      -
-   * - ``+test=reg_held_reset``
+   * - ``+test=reg_held_reset`` (bench of the register replay ECO)
      - A LIMHI write with the valid bit and a GENTH write, each acknowledged
        with ``reg_req`` held, then a core reset 2, 3 or 5 ``reg_clk`` cycles
        after ``reg_ack`` and ``reg_req`` lowered about 120 ``clk`` cycles after

@@ -15,15 +15,15 @@ define level_checks
 $(1)-slvt:
 	@mkdir -p $(CHECKS)/$(2)
 	@status=0; \
-	  SETTINGS=flow/$(1)/settings.tcl CHECK_DB=$(BUILD)/$(2)/db/$(LAYOUT_STAGE).odb \
+	  SETTINGS=flow/$(1)/settings.tcl CHECK_DB=$$($(2)_DIR)/db/$(LAYOUT_STAGE).odb \
 	  $$(PNR) scripts/check_slvt.tcl > $(CHECKS)/$(2)/slvt.log 2>&1 || status=$$$$?; \
 	  sed -n '/^\(check_slvt: \|FAIL  input:\)/,$$$$p' $(CHECKS)/$(2)/slvt.log; exit $$$$status
 
 $(1)-utilization:
 	@mkdir -p $(CHECKS)/$(2)
 	@status=0; \
-	  SETTINGS=flow/$(1)/settings.tcl CHECK_DB=$(BUILD)/$(2)/db/$(LAYOUT_STAGE).odb \
-	  START_DEF=$(BUILD)/$(2)/db/floorplan.def \
+	  SETTINGS=flow/$(1)/settings.tcl CHECK_DB=$$($(2)_DIR)/db/$(LAYOUT_STAGE).odb \
+	  START_DEF=$$($(2)_DIR)/db/floorplan.def \
 	  $$(PNR) scripts/check_utilization.tcl > $(CHECKS)/$(2)/utilization.log 2>&1 || status=$$$$?; \
 	  sed -n '/^\(check_utilization: \|FAIL  input:\)/,$$$$p' $(CHECKS)/$(2)/utilization.log; exit $$$$status
 endef
@@ -198,7 +198,7 @@ define wells_check
 $(1)-wells:
 	@mkdir -p $(CHECKS)/$(2)
 	@status=0; \
-	  $$(PYTHON_EXE) scripts/check_wells.py --gds $(BUILD)/$(2)/final/$(2).gds --top $(2) \
+	  $$(PYTHON_EXE) scripts/check_wells.py --gds $$($(2)_DIR)/final/$(2).gds --top $(2) \
 	  > $(CHECKS)/$(2)/wells.log 2>&1 || status=$$$$?; \
 	  sed -n '/^\(check_wells: \|FAIL  input:\)/,$$$$p' $(CHECKS)/$(2)/wells.log; exit $$$$status
 endef
@@ -225,9 +225,10 @@ wells-bad:
 # Setup and hold of both levels from the last whole sign-off runs, and flat
 # from the last `make top-flat` (scripts/timing_table.py).
 .PHONY: timing-table timing-table-bad
+TIMING_TABLE_TOP ?= $(BUILD)/signoff/amf_top/report.json
 timing-table:
 	@mkdir -p $(CHECKS)
-	python3 scripts/timing_table.py $(BUILD)/signoff/amf_slice/report.json $(BUILD)/signoff/amf_top/report.json \
+	python3 scripts/timing_table.py $(BUILD)/signoff/amf_slice/report.json $(TIMING_TABLE_TOP) \
 	  $(FLAT_DIR) > $(CHECKS)/timing_table.rst
 	@cat $(CHECKS)/timing_table.rst
 

@@ -165,8 +165,8 @@ endef
 slice-clock: $(BUILD)/amf_slice/db/final.odb
 	$(call clock_report,slice,amf_slice,$(BUILD)/amf_slice/db/final.odb,clock)
 
-top-clock: $(BUILD)/amf_top/db/final.odb slice-clock
-	$(call clock_report,top,amf_top,$(BUILD)/amf_top/db/final.odb,clock)
+top-clock: $(amf_top_DIR)/db/final.odb slice-clock
+	$(call clock_report,top,amf_top,$(amf_top_DIR)/db/final.odb,clock)
 
 # The report must fail on a layout without a clock tree.
 check-clock-bad: $(BUILD)/amf_slice/db/place.odb

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# check_stage.tcl : placed layout against the integration gate
+# check_stage.tcl : placed or routed layout against the gate
 # ----------------------------------------------------------------------------
 
 source $::env(SETTINGS)
 set input_db     $::env(CHECK_DB)
+set stage        [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set pending_file $root/signoff/pending
 set failures     0
 set passes       0
@@ -38,8 +39,19 @@ proc pending_row {key} {
 }
 
 source $root/flow/common/open_stage.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# A bad case edits the layout here, ahead of every check.
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
+if {$stage eq "final"} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------ placement and macros
 set legal [expr {[catch {check_placement -verbose} message] == 0}]
@@ -66,7 +78,38 @@ foreach net {VDD VSS} {
   verdict supply_$net $connected [expr {$connected ? "check_power_grid is clean" : $message}]
 }
 
-# ------------------------------------------------ setup slack
+# ------------------------------------------------ routing
+# A net with two pins or more and no wire is unrouted, and check_wiring
+# finds opens and dead ends in the wires that are there.
+if {$stage eq "final"} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set faults [check_wiring]
+  verdict routed_nets [expr {[llength $unrouted] == 0 && $faults == 0}] \
+    "[llength $unrouted] nets without wire [lrange $unrouted 0 4], $faults wiring faults"
+
+  set drc_report $build_dir/reports/[expr {[info exists ::env(CHECK_EDIT)] ? "check_drc_bad" : "check_drc"}].rpt
+  file delete $drc_report
+  drt::check_drc -output_file $drc_report
+  if {![file exists $drc_report]} {
+    verdict router_drc 0 "the router's check wrote no report"
+  } else {
+    set file [open $drc_report r]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    verdict router_drc [expr {$violations == 0}] "$violations violations, see $drc_report"
+  }
+}
+
+# ------------------------------------------------ slack
 # A listed miss covers only the figure that its row gives: a slack worse than
 # the row's first "-N.N ps" is a new miss, and a row without one can't be read.
 proc listed_figure {row} {
@@ -76,22 +119,30 @@ proc listed_figure {row} {
   return ""
 }
 
-set wns [worst_slack -max]
-set row [pending_row placed_slack_$design]
-if {$wns >= 0.0} {
-  verdict placed_slack [expr {$row eq ""}] \
-    [expr {$row eq "" ? "worst slack [format %.1f $wns] ps" : "met, so its pending row must go"}]
-} elseif {$row eq ""} {
-  verdict placed_slack 0 "worst slack [format %.1f $wns] ps is not listed as pending"
-} else {
-  set figure [listed_figure $row]
-  if {$figure eq ""} {
-    verdict placed_slack 0 "worst slack [format %.1f $wns] ps; its pending row gives no figure in ps"
+proc slack_verdict {rule key slack} {
+  set row [pending_row $key]
+  if {$slack >= 0.0} {
+    verdict $rule [expr {$row eq ""}] \
+      [expr {$row eq "" ? "worst slack [format %.1f $slack] ps" : "met, so its pending row must go"}]
+  } elseif {$row eq ""} {
+    verdict $rule 0 "worst slack [format %.1f $slack] ps is not listed as pending"
   } else {
-    # Half a tenth of a ps allows for the row's rounding to one decimal.
-    verdict placed_slack [expr {$wns >= $figure - 0.05}] \
-      "worst slack [format %.1f $wns] ps against the listed [format %.1f $figure] ps"
+    set figure [listed_figure $row]
+    if {$figure eq ""} {
+      verdict $rule 0 "worst slack [format %.1f $slack] ps; its pending row gives no figure in ps"
+    } else {
+      # Half a tenth of a ps allows for the row's rounding to one decimal.
+      verdict $rule [expr {$slack >= $figure - 0.05}] \
+        "worst slack [format %.1f $slack] ps against the listed [format %.1f $figure] ps"
+    }
   }
+}
+
+if {$stage eq "final"} {
+  slack_verdict routed_setup routed_setup_$design [worst_slack -max]
+  slack_verdict routed_hold  routed_hold_$design  [worst_slack -min]
+} else {
+  slack_verdict placed_slack placed_slack_$design [worst_slack -max]
 }
 
 puts "check_stage: $passes passed, $failures failed"

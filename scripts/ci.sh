@@ -35,6 +35,8 @@ check() {
 check lock           signoff lock
 check function_top   signoff run signoff/amf_top.toml   --only lock,design,bench,mutants --out "$OUT/amf_top.function"
 check function_slice signoff run signoff/amf_slice.toml --only lock,design,bench,mutants --out "$OUT/amf_slice.function"
+check eco_source     make eco-source
+check function_eco   signoff run signoff/amf_top_eco.toml --only lock,design,bench,mutants --out "$OUT/amf_top_eco.function"
 
 # ---------------------------------------------------------------- flow at full size
 check synthesis      make synth
@@ -50,9 +52,19 @@ check gate_top       make top-gate
 check floorplan_slice make slice-check
 check floorplan_top  make top-check
 
+# ---------------------------------------------------------------- routed layouts
+check route_slice    make slice-final
+check route_top      make top-final
+check routed_slice   make slice-route-gate
+check routed_top     make top-route-gate
+check equivalence_routed make equivalence-routed
+check eco            make eco
+check eco_gate       make eco-gate
+
 # ---------------------------------------------------------------- own checks fail on bad input
 check floorplan_bad  make check-floorplan-bad
 check gate_bad       make check-stage-bad
+check route_bad      make check-route-bad
 check timing_bad     make timing-table-bad
 
 echo "failed: ${failures[*]:-none}"

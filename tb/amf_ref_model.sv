@@ -206,8 +206,6 @@ package amf_ref_model;
     bit [31:0] region_regs_before[NUM_REGIONS][4];
     bit        region_window_open;
     longint    region_window_end;
-    int        region_window_region;
-    int        region_window_field;
 
     // counters since core reset
     bit [31:0] count_local;
@@ -263,17 +261,9 @@ package amf_ref_model;
 
     // ------------------------------------------------------------ core reset
     // Everything in flight is lost. Word histories are dropped, so the next
-    // request to a word starts again from the value in host memory. A region
-    // write still open may yet be carried out on the reset state, so it
-    // stays open until the bench learns that the reset cleared it.
+    // request to a word starts again from the value in host memory.
     function void core_reset();
-      bit        open;
-      bit [31:0] value;
-      open  = region_window_open;
-      value = region_regs[region_window_region][region_window_field];
       clear_all();
-      if (open)
-        region_write_begin(region_window_region, region_window_field, value);
     endfunction
 
     function bit quiet();
@@ -306,22 +296,14 @@ package amf_ref_model;
     endfunction
 
     function void region_write_begin(int region, int field, bit [31:0] value);
-      region_regs_before         = region_regs;
+      region_regs_before        = region_regs;
       region_regs[region][field] = value & region_field_mask(field);
-      region_window_open         = 1;
-      region_window_region       = region;
-      region_window_field        = field;
+      region_window_open        = 1;
     endfunction
 
     function void region_write_end();
       region_window_open = 0;
       region_window_end  = now_cycle;
-    endfunction
-
-    // The last region write was carried out before a core reset, which
-    // cleared it, and is not carried out again.
-    function void region_write_cleared();
-      region_regs[region_window_region][region_window_field] = 0;
     endfunction
 
     // ------------------------------------------------------------ histories

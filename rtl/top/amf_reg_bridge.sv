@@ -36,9 +36,7 @@ module amf_reg_bridge (
   // ------------------------------------------------------------------ handshake
   // Request and reg_ack are the state: idle, requested, acknowledged. A new
   // access starts only after the core has dropped done for the last one,
-  // which also covers an access abandoned by a register reset. Request stays
-  // low for at least this cycle, long enough for the core to see it fall
-  // while a core reset holds done low.
+  // which also covers an access abandoned by a register reset.
   assign start  = reg_req & !request & !done_sync;
   assign finish = request & !reg_ack & done_sync;
 

@@ -37,7 +37,6 @@ module amf_reg_file
 
   logic        request_sync;
   logic        started;
-  logic        served;
   logic        start;
   logic        copy_clk;
   logic        copy_write;
@@ -67,39 +66,20 @@ module amf_reg_file
 
   // The fields are copied into this clock in the first cycle of
   // request_sync and the access works from the copy a cycle later, so that
-  // only wires cross between the clocks.
-  //
-  // Served is kept through a core reset and cleared only by the request
-  // falling, so that an access that the core carried out before the reset
-  // is never served again. The bridge holds request low for at least a cycle
-  // of reg_clk, which request_sync always sees. Done reports served, and is
-  // low while the core is in reset.
+  // only wires cross between the clocks. A core reset drops done, and the
+  // access is served again on the reset state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
+      done    <= 1'b0;
     end else begin
       started <= request_sync;
+      done    <= started;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!request_sync) begin
-      served <= 1'b0;
-    end else if (access) begin
-      served <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= 1'b0;
-    end else begin
-      done <= served | access;
-    end
-  end
-
-  assign start  = request_sync & !started & !served;
-  assign access = started & !served & rst_n;
+  assign start  = request_sync & !started;
+  assign access = started & !done;
 
   amf_clock_gate u_copy_gate (
     .clk         (clk),
@@ -244,9 +224,9 @@ module amf_reg_file
   end
 
   // ------------------------------------------------------------------ checks
-  // The bridge may take the read data from the first cycle of done until
-  // request falls, through a core reset too.
-  rdata_held : assert property (@(posedge clk)
-    served && $past(served) |-> $stable(core_rdata));
+  // The bridge takes the read data a few cycles of reg_clk after done rises,
+  // so it holds while done stays high.
+  rdata_held : assert property (@(posedge clk) disable iff (!rst_n)
+    done && $past(done) |-> $stable(core_rdata));
 
 endmodule
