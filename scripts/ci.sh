@@ -57,7 +57,7 @@ check route_slice    make slice-final
 check route_top      make top-final
 check routed_slice   make slice-route-gate
 check routed_top     make top-route-gate
-check equivalence_routed make equivalence-routed
+check equivalence_routed make equivalence-routed-slice
 check eco            make eco
 check eco_gate       make eco-gate
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include  = "signoff/amf_top.limits.toml"
+name     = "amf_top"
 design   = "designs/amf_top_eco.json"
 patience = 3
 
