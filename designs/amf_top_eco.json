@@ -81,7 +81,6 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reg_held_reset",
       "+test=memory_errors_backpressure",
       "+test=random_mix +seed=1",
       "+test=random_mix +seed=2"

@@ -276,7 +276,9 @@ number of requests by status, memory requests, memory errors and completions.
      -
      - interface 4.4, 7
      -
-   * - ``+test=reg_held_reset`` (bench of the register replay ECO)
+   * - ``reg_held_reset``, in the register replay ECO's bench, run after
+       ``core_reset`` within the run ``+test=core_reset`` (a bench has
+       twelve runs at most)
      - A LIMHI write with the valid bit and a GENTH write, each acknowledged
        with ``reg_req`` held, then a core reset 2, 3 or 5 ``reg_clk`` cycles
        after ``reg_ack`` and ``reg_req`` lowered about 120 ``clk`` cycles after

@@ -494,9 +494,15 @@
    // ---------------------------------------------------------------- memory errors and back-pressure
    task automatic test_memory_errors();
      bit [ADDR_W-1:0] addr, first_words[$];
-@@ -2259,6 +2536,7 @@
+@@ -2257,8 +2534,12 @@
+       "puts_fences":                test_puts_fences();
+       "regions_errors":             test_regions_errors();
        "registers":                  test_registers();
-       "core_reset":                 test_core_reset();
+-      "core_reset":                 test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_reg_held_reset();
++      end
        "reg_reset":                  test_reg_reset();
 +      "reg_held_reset":             test_reg_held_reset();
        "memory_errors_backpressure": test_memory_errors();

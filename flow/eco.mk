@@ -48,7 +48,7 @@ $(ECO_DIR)/final/amf_top.def $(ECO_DIR)/final/amf_top.v $(ECO_DIR)/final/amf_top
 
 # ------------------------------------------------ sign-off and own checks
 # The own checks of the top read the ECO's layout and its sign-off run.
-ECO_SIGNOFF := $(SIGNOFF_OUT)/amf_top_eco
+ECO_SIGNOFF = $(SIGNOFF_OUT)/amf_top_eco
 
 .PHONY: signoff-eco eco-checks
 
