@@ -321,23 +321,24 @@ placed I/O, and sign-off has not been run on the hand-off.
 ============
 
 The top does not sign off, while the slice does (SIGNOFF PASS amf_slice on
-run r27). On run r27 the top's sign-off passed its lvs, drc, power,
-electrical and gate-level checks; its whole run was stopped before the
-last checks, which then ran alone on the same build: clocks, exceptions,
-constrained and sdc pass, the drop check reads 1.63% on VDD against 1.6%
-and passes VSS at 1.58%, and the routing and levels checks had not
-finished when these notes were written.
+run r30). The top is run r28's frozen layout with the register replay ECO,
+which adds the served flip-flop and four gates to the register file. On run
+r30 the ECO's sign-off met setup (+2.5 ps at SS) and hold (+11.6 ps at FF)
+and passed lvs, drc, power, electrical, equiv, rtl, frozen and the function
+checks, and the drop read 1.63% on VDD against 1.6%. The hand-off views of
+section 6 are still those of the frozen layout, without the ECO's cells.
 The rows of the sign-off pending list are listed below, each with the run
 that gave its figure.
 
 ============================  ==============================================  ============  ========
 Item                          Figure                                          Limit         Run
 ============================  ==============================================  ============  ========
-Setup of the top, SS func     -2.8 ps on 7 of 67,986 endpoints, hold met      met           r27
-                              (r28 trial, slack check alone: met, +3.0 ps)
 Flat timing of the top        hold -0.3 ps at FF on ``ing3_ready``            met           r28
-Static drop of the top        1.63% on VDD at the east end of the spine's     1.6%          r27
-                              rows; 1.58% on VSS
+Static drop of the top        1.63% on VDD at the east end of the spine's     1.6%          r30
+                              rows (r27: 1.58% on VSS)
+CI duration                   beyond the aim once routing runs                30 minutes    r29
+Equivalence of the routed     eqcheck undecided: cloned clock gates           proved        r28
+top by eqcheck
 Skew of the top's flip-flops  78.5 ps at SS by make clock-segments            41.7 ps       r27
 Placed setup of the slice     -9.5 ps at SS, +18.1 ps once routed             met           r27
 Placed setup of the top       -7.2 ps at SS                                   met           r27

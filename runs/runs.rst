@@ -41,4 +41,6 @@ r25  ``amf_top``    sign-off        -16.1          -1.2k      +2.2   -         0
 r26  both           sign-off        +18.1 / -18.1  0 / -18    met    -         0      5,734 / 20,751    west clk entry, centred bumps; 1 endpoint misses
 r27  both           sign-off parts  +18.1 / -2.8   0 / -4.5   met    -         0      5,734 / -         release run: ECO port window, strip straps, all swaps
 r28  ``amf_top``    sign-off parts  +3.0           0          +11.6  -         0      20,813            final-stage sizing, swap passes: slack passes
+r29  ``amf_top``    final           -5.62 (flow)   -          -6.48  -         0      -                 fixed RTL in a new run: lane 3 misses, ECO instead
+r30  both           sign-off        +18.1 / +2.5   0 / 0      +11.6  -         0      5,734 / 20,813    release run: register replay ECO on r28's top
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================

@@ -8,54 +8,39 @@ request to host memory over two ports. It is built in ASAP7 at 1.2 GHz as a
 top level, `amf_top`, around eight copies of one hardened slice partition,
 `amf_slice`, each with seven SRAM macros (56 in all).
 
-![Routed top level of run r27: eight slices beside the spine](doc/images/amf_top_final.png)
+![Routed top level of run r28, which the ECO keeps: eight slices beside the spine](doc/images/amf_top_final.png)
 
 ## Status
 
-Release 1.0 is run r27: one `make signoff` from a clean checkout of commit
-d460dce (runs/r27_release.rst). **The design is not signed off.**
+Release 1.1 is run r30: one `make signoff` from a clean checkout of commit
+3902ba8, in which the top is run r28's frozen layout with the register
+replay ECO (runs/r30_release_eco.rst). **The design is not signed off.**
 
-- `amf_slice`: SIGNOFF PASS (28 checks; lock N/A in the checkout outside
-  the workspace, where `signoff lock` passes).
-- `amf_top`: not signed off. Setup misses by 2.8 ps at SS on 7 of 67,986
-  endpoints (-4.5 ps in all); hold is met; lvs, drc, power, electrical,
-  gatesim, equiv and mutants pass. The whole run was stopped with the
-  session before its last checks; those were run alone on the same build
-  afterwards (`--only`): clocks, exceptions, constrained and sdc pass, and
-  the drop reads 1.63% on VDD (fails by 0.03 points, at the east end of
-  the spine's rows) and 1.58% on VSS (passes; r26: 2.64%) against 1.6%.
-  So the top has no verdict line on record.
-- The project's own skew of the top's flip-flops is 78.5 ps against 41.7 ps,
-  and placed slack is -9.5 ps (slice) and -7.2 ps (top) before the trees.
-
-Run r28 (runs/r28_final_sizing.rst) is a trial of the final stage at
-commit 3f619ce, which resizes drivers on the paths near the setup limit and
-takes the threshold swaps in passes, on r27's ECO database. A clean
-checkout of that commit builds the same final layout again, byte for byte.
-Sign-off's slack, clocks and electrical checks alone (`--only`, so no
-verdict) ran on the trial's layout: every timing item passes, setup
-+3.0 ps at SS and hold +11.6 ps at FF, and electrical passes; the clocks
-check had not finished when this revision was made. The whole sign-off of
-r28 has not run.
-
-Each miss stands in signoff/pending with its cause and the attempts made.
+- `amf_slice`: SIGNOFF PASS (29 checks).
+- `amf_top` (the ECO's configuration): setup is met, +2.5 ps at SS, and hold
+  +11.6 ps at FF; bench, coverage, mutants, gatesim, equiv, rtl, frozen,
+  lvs, drc, power, electrical and the rest that had finished pass. The
+  drop reads 1.63% on VDD against 1.6%, a listed miss. See the run record
+  for the verdict line and the checks that ended after this revision.
+- Open items stand in signoff/pending with their figures, causes and
+  attempts: the top's VDD drop, the skew of the top's flip-flops, flat
+  timing, placed slack, CI's time and eqcheck on the routed top.
 
 ## Targets and results
 
-Every figure is from run r27 unless a run is named; r27 is `make signoff`
-at commit d460dce, with `make slice-gate top-gate handoff handoff-check
-clock-segments readme-image` on the same build.
+Every figure is from run r30 (`make signoff` at commit 3902ba8) unless a
+run is named.
 
 | Target | Limit | Result |
 |---|---|---|
 | Setup and hold, SS and FF, func and shift, slice | met | met (SIGNOFF PASS amf_slice) |
-| Setup at SS, top, func | met | -2.8 ps on 7 of 67,986 endpoints (r26: -18.1 ps on 1); r28 trial, slack check alone: met, +3.0 ps |
-| Hold, top | met | met |
-| Port registers within the window of the mean (top clocks check) | 41.65 ps | passes (sign-off's clocks check alone on the r27 build; r26: 49.0 ps); 26.31 ps by the final stage's timing tool |
-| Static drop, top with its slices, measured power | 1.6% | 1.63% VDD, 1.58% VSS (drop check alone on the r27 build; r26: 2.64% VSS) |
-| Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps (510.3 to 588.8 ps at SS) |
-| Flat timing, top with its slices (own script) | met | setup -2.0 ps on 1 endpoint, hold -2.9 ps on 2 outputs; r28 trial: setup met, hold -0.3 ps on 1 output |
-| Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps |
+| Setup at SS, top, func and shift | met | met, +2.5 ps (r27: -2.8 ps on 7 endpoints) |
+| Hold at FF, top | met | met, +11.6 ps |
+| Port registers within the window of the mean (top clocks check) | 41.65 ps | passes on r27; see the run record for r30 |
+| Static drop, top with its slices, measured power | 1.6% | 1.63% VDD (fails by 0.03 points at the east end of the spine's rows); VSS see the run record (r27: 1.58%) |
+| Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps on r27 (510.3 to 588.8 ps at SS) |
+| Flat timing, top with its slices (own script) | met | r28 trial: setup met, hold -0.3 ps on 1 output |
+| Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps (r27) |
 | Sustained hit rate, eight slices | 3,960 a 1,000 cycles | 3,989 |
 | Local-hit latency | 8 cycles | 8 |
 | Mutants, coverage, gate-level simulation, equivalence | pass | pass at both levels |
@@ -73,12 +58,34 @@ read where OpenROAD-flow-scripts installs it (`$FLOW_HOME`).
 
 ## Build and test
 
-- `make ci` is the test command: function checks with mutants, synthesis,
-  placement of both levels, equivalence, early sign-off, floorplan and gate
-  checks, and the own checks on bad input.
+- `make ci` is the test command: function checks with mutants (the
+  frozen top, the ECO and the slice), synthesis, placement of both levels,
+  equivalence, early sign-off, floorplan and gate checks, both levels
+  through detailed routing to their final layouts and the ECO, a routed
+  gate on each (no unrouted net, no violation of the router's DRC check,
+  setup and hold met in both modes or listed as pending), equivalence of
+  the routed slice, and the own checks on bad input. It takes longer than
+  the 30-minute aim (signoff/pending, `ci_duration`), and eqcheck leaves
+  the routed top undecided (`equivalence_routed_amf_top`).
 - `make all` builds both levels to GDS in `build/` (link it to a scratch
-  folder); `make signoff` runs both sign-offs, slice first, and the
-  project's scripts; `make handoff` gathers the views for integration.
+  folder) and `make eco` adds the ECO to the top; `make signoff` runs the
+  slice's sign-off, the ECO top's (signoff/amf_top_eco.toml) and the
+  project's scripts, the top's on the ECO's layout; `make handoff` gathers
+  the views of the frozen layouts for integration.
+
+## ECO
+
+The top is the frozen layout of run r28 with one ECO, the register replay
+fix: a register access that the core served before a core reset is never
+served again (interface specification, section 7). eco/reg_replay.patch
+changes the register file's RTL and adds the bench run `reg_held_reset`;
+make applies it to a copy of rtl/ and tb/. eco/reg_replay.tcl adds the
+served flip-flop and four gates to the top's final layout, with every other
+cell in place, and routes the 13 nets it touches again. rtl/ and the flow
+scripts are the frozen design's, and signoff/amf_top.toml signs off the
+layout before the ECO. A new run of the flow with the fixed RTL (run r29,
+runs/r29_reg_replay_new_flow.rst) missed setup and hold on the ingress
+capture registers, so the fix was made as an ECO.
 
 ## Documents
 
