@@ -55,7 +55,7 @@ ECO_SIGNOFF = $(SIGNOFF_OUT)/amf_top_eco
 signoff-eco: eco $(ECO_SRC)/applied $(BUILD)/eco/synth/amf_top.v
 	signoff run signoff/amf_top_eco.toml --out $(ECO_SIGNOFF)
 
-ECO_CHECK_VARIABLES := IR_TOP=$(ECO_SIGNOFF) IR_TOP_DEF=$(ECO_DIR)/final/amf_top.def \
+ECO_CHECK_VARIABLES = IR_TOP=$(ECO_SIGNOFF) IR_TOP_DEF=$(ECO_DIR)/final/amf_top.def \
   TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef \
   TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef TOP_SCAN_NETLIST=$(ECO_DIR)/final/amf_top.v \
   TOP_SCAN_CHAINS=$(ECO_DIR)/reports/scan_chains.tsv SEGMENT_TOP_DB=$(ECO_DIR)/db/final.odb \
