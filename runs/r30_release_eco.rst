@@ -36,13 +36,20 @@ held-access test then moved into the ``core_reset`` run.
 Level              Result, run r30
 =================  =====================================================
 ``amf_slice``      SIGNOFF PASS amf_slice: 29 passed
-``amf_top`` (ECO)  lock, size, structure, bench (16 of 16), placement,
-                   crossings, design, equiv, rtl, coverage, frozen (5 of
-                   5), gatesim, mutants, grid, drc, power, parasitics,
-                   electrical, slack (42 of 42), corners, lvs and macros
-                   pass; the checks that had not ended when this record
-                   was written are listed in section 4
+``amf_top`` (ECO)  SIGNOFF FAIL amf_top: 29 passed; failed: record;
+                   open: ir. Bench (16 of 16), coverage, mutants,
+                   gatesim, equiv, rtl, frozen (5 of 5), crossings,
+                   clocks (16 of 16), exceptions, routing, lvs, drc,
+                   power, electrical and slack (42 of 42) pass
 =================  =====================================================
+
+The record check compares the main figures with runs/signoff.csv, which
+still holds the top's figures of run r25, whose power left the slices out:
+
+.. code-block:: text
+
+   fail power_mw: 463.33, recorded as 33.941 (within 0.679)
+   fail setup_slack_ns: 0.002463, recorded as -0.016114 (within 0.0167)
 
 The timing figures of the ECO's top are listed below.
 
@@ -53,7 +60,8 @@ Setup at SS                  +2.5 ps      +210.9 ps
 Hold at FF                   +11.6 ps     +11.6 ps
 ===========================  ===========  ===========
 
-The drop of VDD reads 1.63% (11.4 mV), as on run r27, against 1.6%. The
+The drop of VDD reads 1.63% (11.4 mV at ``clkbuf_leaf_407_clk``), as on
+run r27, against 1.6%, and VSS passes. The
 bench's hit rate is 3,989 local acknowledges a 1,000 cycles, and the
 idle-design hit takes 8 cycles.
 
@@ -69,13 +77,18 @@ Held register write at reset   served again        cleared by the reset
 Bench runs                     12                  12
 =============================  ==================  ====================
 
-4 Not finished or not checked
-=============================
+4 Own scripts and what was not checked
+======================================
 
-When this record was written the top's sign-off was still running its
-audits of the exceptions and clocks, the routing, drop and levels checks,
-and the project's own scripts on the ECO's layout had not yet run in this
-build. Development runs on the same layout (the same DEF, byte for byte)
-gave: SLVT share 17.71%, utilization and channels pass, wells pass, and
-scan shift passes on 16 chains. The served flip-flop is on no scan chain.
-The hand-off views (``make handoff``) are still those of the frozen layout.
+The project's scripts ran after the sign-off in the same build. The slice's
+pass, and so do the top's SLVT share (17.71%), utilization, wells and scan
+shift on 16 chains. The skew of the top's flip-flops reads 78.5 ps against
+41.7 ps, as on run r27. ``make signoff`` first ran top-ir, top-flat and
+timing-table against a wrong sign-off folder (a make variable expanded too
+early, mended in commit b7949f0); they were then run again by hand on the
+same build with the folder given. Flat timing then met setup (+3.0 ps at SS)
+and missed hold at FF by 4.4 ps on ``ing3_ready`` and 1.7 ps on
+``ing1_ready``. The served flip-flop is on no scan chain. The hand-off views
+(``make handoff``) are still those of the frozen layout, and
+runs/signoff.csv was not renewed (``make record`` did not fit this
+revision).

@@ -17,11 +17,18 @@ Release 1.1 is run r30: one `make signoff` from a clean checkout of commit
 replay ECO (runs/r30_release_eco.rst). **The design is not signed off.**
 
 - `amf_slice`: SIGNOFF PASS (29 checks).
-- `amf_top` (the ECO's configuration): setup is met, +2.5 ps at SS, and hold
-  +11.6 ps at FF; bench, coverage, mutants, gatesim, equiv, rtl, frozen,
-  lvs, drc, power, electrical and the rest that had finished pass. The
-  drop reads 1.63% on VDD against 1.6%, a listed miss. See the run record
-  for the verdict line and the checks that ended after this revision.
+- `amf_top` (the ECO's configuration): SIGNOFF FAIL, 29 checks passed;
+  failed: record; open: ir. Setup is met, +2.5 ps at SS, and hold +11.6 ps
+  at FF; function, equivalence, frozen, crossings, clocks, exceptions,
+  routing, lvs, drc, power and electrical pass. The drop reads 1.63% on
+  VDD against 1.6% (listed). The record check failed because
+  runs/signoff.csv still holds run r25's figures of the top (power
+  without the slices, a failing setup); that row is now listed, and the
+  next `make record` renews the file.
+- Own scripts on the ECO's layout: SLVT share, utilization, slice balance,
+  scan shift and the slice's checks pass; the skew of the top's
+  flip-flops reads 78.5 ps against 41.7 ps, and flat timing misses hold by
+  4.4 ps at FF on `ing3_ready` (and 1.7 ps on `ing1_ready`).
 - Open items stand in signoff/pending with their figures, causes and
   attempts: the top's VDD drop, the skew of the top's flip-flops, flat
   timing, placed slack, CI's time and eqcheck on the routed top.
@@ -36,10 +43,10 @@ run is named.
 | Setup and hold, SS and FF, func and shift, slice | met | met (SIGNOFF PASS amf_slice) |
 | Setup at SS, top, func and shift | met | met, +2.5 ps (r27: -2.8 ps on 7 endpoints) |
 | Hold at FF, top | met | met, +11.6 ps |
-| Port registers within the window of the mean (top clocks check) | 41.65 ps | passes on r27; see the run record for r30 |
-| Static drop, top with its slices, measured power | 1.6% | 1.63% VDD (fails by 0.03 points at the east end of the spine's rows); VSS see the run record (r27: 1.58%) |
-| Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps on r27 (510.3 to 588.8 ps at SS) |
-| Flat timing, top with its slices (own script) | met | r28 trial: setup met, hold -0.3 ps on 1 output |
+| Port registers within the window of the mean (top clocks check) | 41.65 ps | passes (16 of 16) |
+| Static drop, top with its slices, measured power | 1.6% | 1.63% VDD (fails by 0.03 points at the east end of the spine's rows); VSS passes |
+| Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps |
+| Flat timing, top with its slices (own script) | met | setup met (+3.0 ps); hold -4.4 ps at FF on `ing3_ready`, -1.7 ps on `ing1_ready` |
 | Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps (r27) |
 | Sustained hit rate, eight slices | 3,960 a 1,000 cycles | 3,989 |
 | Local-hit latency | 8 cycles | 8 |
