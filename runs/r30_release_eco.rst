@@ -86,7 +86,9 @@ shift on 16 chains. The skew of the top's flip-flops reads 78.5 ps against
 41.7 ps, as on run r27. ``make signoff`` first ran top-ir, top-flat and
 timing-table against a wrong sign-off folder (a make variable expanded too
 early, mended in commit b7949f0); they were then run again by hand on the
-same build with the folder given. Flat timing then met setup (+3.0 ps at SS)
+same build with the folder given. The drop of each instance then passed 24 of 24 rules (worst
+``g_slice[2]``, 2.63% at 1.25 times the power, against 3%), and flat
+timing met setup (+3.0 ps at SS)
 and missed hold at FF by 4.4 ps on ``ing3_ready`` and 1.7 ps on
 ``ing1_ready``. The served flip-flop is on no scan chain. The hand-off views
 (``make handoff``) are still those of the frozen layout, and

@@ -25,8 +25,9 @@ replay ECO (runs/r30_release_eco.rst). **The design is not signed off.**
   runs/signoff.csv still holds run r25's figures of the top (power
   without the slices, a failing setup); that row is now listed, and the
   next `make record` renews the file.
-- Own scripts on the ECO's layout: SLVT share, utilization, slice balance,
-  scan shift and the slice's checks pass; the skew of the top's
+- Own scripts on the ECO's layout: SLVT share, utilization, wells, slice
+  balance, scan shift on 16 chains, the drop of each instance (24 of 24,
+  worst 2.63% at 1.25 times the power) and the slice's checks pass; the skew of the top's
   flip-flops reads 78.5 ps against 41.7 ps, and flat timing misses hold by
   4.4 ps at FF on `ing3_ready` (and 1.7 ps on `ing1_ready`).
 - Open items stand in signoff/pending with their figures, causes and
