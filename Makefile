@@ -46,8 +46,8 @@ amf_top_DIR   ?= $(BUILD)/amf_top
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/scan.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------ integration gate
@@ -127,22 +127,27 @@ lock:
 	signoff lock
 
 signoff-slice:
-	signoff run signoff/amf_slice.toml --out $(SIGNOFF_OUT)/amf_slice
+	signoff run signoff/amf_slice.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/amf_slice
 
 signoff-top:
 	signoff run signoff/amf_top.toml --out $(SIGNOFF_OUT)/amf_top
 
-# Whole runs of both levels that write their main figures to
-# runs/signoff.csv, which the check 'record' compares with the next run.
+# Whole runs of both levels, the top with the register replay ECO, that
+# write their main figures to runs/signoff.csv, which the check 'record'
+# compares with the next run. 'make signoff SIGNOFF_RECORD=--record' does
+# the same within the release run.
+SIGNOFF_RECORD ?=
+
 record:
-	signoff run signoff/amf_slice.toml --record --out $(SIGNOFF_OUT)/amf_slice
-	signoff run signoff/amf_top.toml --record --out $(SIGNOFF_OUT)/amf_top
+	$(MAKE) signoff-slice signoff-eco SIGNOFF_RECORD=--record
 
 # Both levels are rebuilt to their final layouts, the top with the register
 # replay ECO, and run whole, the slice first and one run at a time, and then
-# the project's own layout and test scripts, the top's on the ECO's layout.
-# Every part runs even when an earlier one fails.
-SIGNOFF_SCRIPTS := slice-clock slice-slvt slice-utilization slice-scan-shift slice-wells sim-xcheck-eco eco-checks
+# the project's own layout and test scripts, the top's on the ECO's layout,
+# and the checks of the hand-off views. Every part runs even when an earlier
+# one fails.
+SIGNOFF_SCRIPTS := slice-clock slice-slvt slice-utilization slice-scan-shift slice-wells sim-xcheck-eco eco-checks \
+                   handoff-check handoff-replays
 
 signoff: final slice-abstract eco
 	status=0; $(MAKE) signoff-slice || status=1; $(MAKE) signoff-eco || status=1; \

@@ -310,9 +310,10 @@ Macro                    Use                          Count  Size (um)       Pin
 6 Test and clock gating
 =======================
 
-Every flip-flop is scanned. Each slice has four chains on ``scan_in[3:0]`` and
-``scan_out[3:0]``. The top has sixteen chains, and the ``reg_clk`` flip-flops
-form a chain of their own. Clock gates are the ASAP7 integrated clock gate
+Every flip-flop is scanned but the four of the two reset synchronizers, which
+keep an asynchronous reset that no scan flip-flop of the library has. Each
+slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
+sixteen chains, and the ``reg_clk`` flip-flops form a chain of their own. Clock gates are the ASAP7 integrated clock gate
 behind a wrapper, with the test enable on ``test_mode``. They gate pipeline
 registers, VOQ entries, Bloom and pending-table flip-flops and the register
 file.

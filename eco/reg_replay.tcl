@@ -10,8 +10,10 @@
 #   start    = request_sync & !started & !served
 #   done    <= rst_n & (started | served)
 #
-# Every other cell keeps its place and its wires. Fill is taken out and put
-# back, and only the nets on the new and rewired pins are routed again.
+# The flip-flop is a scan flip-flop, put into the clk chain of the done
+# flip-flop just ahead of it, and the chain table gains its row. Every other
+# cell keeps its place and its wires. Fill is taken out and put back, and
+# only the nets on the new and rewired pins are routed again.
 
 source $::env(SETTINGS)
 set input_db $::env(ECO_START_DB)
@@ -60,6 +62,15 @@ set request_bar [pin_net $request_flop QN]
 set clock_net   [pin_net $done_flop CLK]
 expect {[pin_net $started_flop CLK] eq $clock_net} "started and done on different clock nets"
 
+# done's scan input, driven by the flip-flop ahead of it in its chain
+expect {[string match SDFH* [master_of $done_flop]]} "done is no scan flip-flop"
+set chain_in     [pin_net $done_flop SI]
+set scan_enable  [pin_net $done_flop SE]
+set chain_driver [$chain_in getFirstOutput]
+expect {$chain_driver ne "NULL" && [[$chain_driver getMTerm] getName] eq "QN"} \
+  "done's scan input is not driven by a flip-flop"
+set chain_driver [[$chain_driver getInst] getName]
+
 # done <= started & rst_n, by an AND2 whose other input is the core reset
 set done_and [[pin_net $done_flop D] getFirstOutput]
 expect {[string match AND2* [master_of [$done_and getInst]]]} "the driver of done/D is no AND2"
@@ -90,6 +101,19 @@ expect {[pin_net $start_nor A] eq $request_bar && [pin_net $start_nor B] eq $sta
 
 puts "reg_replay: done [$done_flop getName], access [$access_and getName], start [$start_nor getName],\
   reset net [$reset_net getName]"
+
+# ------------------------------------------------ chain table
+# The served row goes in ahead of done's, and the rows behind it move on
+# by one. The row ahead must be the flip-flop that drives done's scan input.
+set table_in  [open $::env(ECO_START_CHAINS)]
+set rows      [split [string trimright [read $table_in] "\n"] "\n"]
+close $table_in
+set done_row  [lsearch -regexp $rows "^\\d+\t\\d+\tflop\t[string map {$ \\$ . \\.} [$done_flop getName]]\t"]
+expect {$done_row > 1} "done is not on a chain of the chain table"
+lassign [split [lindex $rows $done_row] "\t"] done_chain done_position
+lassign [split [lindex $rows [expr {$done_row - 1}]] "\t"] ahead_chain ahead_position ahead_kind ahead_name
+expect {$ahead_chain eq $done_chain && [string map {\\ {}} $ahead_name] eq $chain_driver} \
+  "the chain table does not put $chain_driver ahead of done"
 
 # ------------------------------------------------ room for the new cells
 remove_fillers
@@ -137,11 +161,13 @@ set started_reset  [add_net u_reg_file.started_reset_bar]
 set served_hold    [add_net u_reg_file.served_hold_bar]
 
 # The flip-flop takes the place of done/QN at the head of the region
-# table's write enables, so it is as fast as the done flip-flop.
-set served_flop [add_cell DFFHQNx2_ASAP7_75t_SL {u_reg_file.served$_DFF_P_}]
+# table's write enables, so it is the scan twin of done's size and flavour.
+set served_flop [add_cell SDFHx2_ASAP7_75t_SL {u_reg_file.served$_DFF_P_}]
 join_pin $served_flop CLK $clock_net
 join_pin $served_flop D   $served_next
 join_pin $served_flop QN  $served_bar
+join_pin $served_flop SE  $scan_enable
+join_pin $served_flop SI  $chain_in
 
 # started | served
 set cell [add_cell NAND2xp5_ASAP7_75t_L u_reg_file.eco_started_or_served]
@@ -171,6 +197,7 @@ join_pin $cell Y $served_next
 join_pin $access_and A $served_bar
 join_pin $start_nor  B $started_served
 join_pin $done_and   A $started_served
+join_pin $done_flop  SI $served_bar
 
 # ------------------------------------------------ place and route
 detailed_placement
@@ -208,6 +235,22 @@ puts "reg_replay: [llength $added] cells added, [llength [lsort -unique $touched
 foreach inst $added {
   puts "reg_replay: [$inst getName] [master_of $inst] at [$inst getLocation]"
 }
+
+# ------------------------------------------------ chain table with the served row
+set table_out [open $build_dir/reports/scan_chains.tsv w]
+foreach row [lrange $rows 0 [expr {$done_row - 1}]] {
+  puts $table_out $row
+}
+puts $table_out [join [list $done_chain $done_position flop [$served_flop getName] {}] "\t"]
+foreach row [lrange $rows $done_row end] {
+  lassign [split $row "\t"] chain position kind name pin
+  if {$chain eq $done_chain} {
+    set row [join [list $chain [expr {$position + 1}] $kind $name $pin] "\t"]
+  }
+  puts $table_out $row
+}
+close $table_out
+puts "reg_replay: [$served_flop getName] on chain $done_chain at position $done_position, behind $chain_driver"
 
 # ------------------------------------------------ report
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

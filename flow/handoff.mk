@@ -8,12 +8,12 @@ INTEGRATOR    := openroad -no_init -exit
 
 # ------------------------------------------------------------------ one level
 # The extraction rules of the layout hold one model, so the one SPEF that
-# flow.mk writes for a level serves its SS, TT and FF views alike. The
+# the flow writes for a level serves its SS, TT and FF views alike. The
 # MANIFEST is written last and marks a complete folder.
-# $(1) design, $(2) its LEF and timing views
+# $(1) design, $(2) layout folder, $(3) its LEF and timing views, $(4) what the layout is
 define handoff_views
-$(HANDOFF)/$(1)/MANIFEST: $(BUILD)/$(1)/final/$(1).gds $(2) $(BUILD)/$(1)/final/$(1).v \
-                          $(BUILD)/$(1)/final/$(1).spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
+$(HANDOFF)/$(1)/MANIFEST: $(2)/final/$(1).gds $(3) $(2)/final/$(1).v \
+                          $(2)/final/$(1).spef constraints/$(1).func.sdc constraints/$(1).shift.sdc
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@for view in $$^; do \
 	  test -s $$$$view || { echo "handoff: $$$$view is missing or empty" >&2; exit 1; }; \
@@ -21,6 +21,7 @@ $(HANDOFF)/$(1)/MANIFEST: $(BUILD)/$(1)/final/$(1).gds $(2) $(BUILD)/$(1)/final/
 	done
 	@commit=$$$$(git describe --always --dirty); \
 	  { echo "# $(1) views of commit $$$$commit"; \
+	    echo "# layout: $(4), $(2)/db/final.odb"; \
 	    echo "# $(1).spef holds the one extraction model, for the SS, TT and FF views"; \
 	    printf "%-24s %12s  %s\n" file bytes sha256; \
 	    cd $$(@D) && for view in $$(notdir $$^); do \
@@ -29,8 +30,9 @@ $(HANDOFF)/$(1)/MANIFEST: $(BUILD)/$(1)/final/$(1).gds $(2) $(BUILD)/$(1)/final/
 	@mv $$@.partial $$@
 endef
 
-$(eval $(call handoff_views,amf_slice,$(SLICE_VIEWS)))
-$(eval $(call handoff_views,amf_top,$(TOP_VIEWS)))
+# The top's views come from the layout with the register replay ECO.
+$(eval $(call handoff_views,amf_slice,$(BUILD)/amf_slice,$(SLICE_VIEWS),the slice's final layout))
+$(eval $(call handoff_views,amf_top,$(ECO_DIR),$(ECO_VIEWS),the top's final layout with the register replay ECO))
 
 HANDOFF_MANIFESTS := $(HANDOFF)/amf_slice/MANIFEST $(HANDOFF)/amf_top/MANIFEST
 
@@ -67,3 +69,58 @@ handoff-check-bad: $(HANDOFF)/amf_top/MANIFEST
 	  echo "handoff-check-bad: the LEF without clk passed the check" >&2; exit 1; fi
 	@grep "^FAIL  clock_pin:" $(HANDOFF_CHECK)/no_clk.log
 	@echo "handoff-check-bad: the LEF without clk fails on clock_pin as it must"
+
+# ------------------------------------------------------------------ register replay on the netlists
+# The bench's held-access test runs on the top's hand-off netlist with the
+# slice's, without delays, and must pass. The same test on the frozen
+# layout's netlist, which carries a held access out again after a core
+# reset, must fail.
+REPLAY_DIR   := $(BUILD)/checks/replay
+REPLAY_TEST  := reg_held_reset
+REPLAY_BENCH  = $(ECO_SRC)/$(RTL_PKG) $(addprefix $(ECO_SRC)/,$(SIM_BENCH))
+
+# $(1) run name, $(2) top netlist
+define replay_build
+$(REPLAY_DIR)/$(1)/cells.v: $(2) $(HANDOFF)/amf_slice/MANIFEST $(SCAN_MODELS) $(SCAN_SCRIPT)
+	@mkdir -p $$(@D)
+	python3 $(SCAN_SCRIPT) models --netlist $(2) --netlist $(HANDOFF)/amf_slice/amf_slice.v \
+	  $(foreach model,$(SCAN_MODELS),--models $(model)) --out $$@
+
+$(REPLAY_DIR)/$(1)/obj/amf_tb: $(REPLAY_DIR)/$(1)/cells.v $(ECO_SRC)/applied tb/scan/slice_block.vlt
+	@echo "replay: building the bench on the $(1) netlist"
+	@/usr/bin/time -f "build %e s, %M KB" -o $(REPLAY_DIR)/$(1)/build.time \
+	  verilator $(VERILATOR_FLAGS) --hierarchical tb/scan/slice_block.vlt --Mdir $$(@D) -o amf_tb \
+	  $(REPLAY_BENCH) $(REPLAY_DIR)/$(1)/cells.v $(SCAN_MODELS) $(2) $(HANDOFF)/amf_slice/amf_slice.v \
+	  > $(REPLAY_DIR)/$(1)/build.log 2>&1 || { grep -m 5 '%Error' $(REPLAY_DIR)/$(1)/build.log; exit 1; }
+endef
+
+$(eval $(call replay_build,handoff,$(HANDOFF)/amf_top/amf_top.v))
+$(eval $(call replay_build,frozen,$(BUILD)/amf_top/final/amf_top.v))
+
+$(HANDOFF)/amf_top/amf_top.v: $(HANDOFF)/amf_top/MANIFEST
+
+replay_run = $(REPLAY_DIR)/$(1)/obj/amf_tb +verilator+seed+1 +test=$(REPLAY_TEST) $(SIM_PERIOD) \
+  > $(REPLAY_DIR)/$(1)/run.log 2>&1
+
+.PHONY: handoff-replay handoff-replay-bad
+handoff-replay: $(REPLAY_DIR)/handoff/obj/amf_tb
+	@$(call replay_run,handoff) || true
+	@if grep -q 'BENCH FAIL' $(REPLAY_DIR)/handoff/run.log \
+	  || ! grep -v -e '^- ' -e '^FIGURE ' $(REPLAY_DIR)/handoff/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	  grep -m 3 -e 'BENCH FAIL' -e '%Error' $(REPLAY_DIR)/handoff/run.log; \
+	  echo "handoff-replay: $(REPLAY_TEST) FAILED on the hand-off netlist" >&2; exit 1; fi
+	@echo "handoff-replay: $(REPLAY_TEST) BENCH PASS on the hand-off netlist"
+
+handoff-replay-bad: $(REPLAY_DIR)/frozen/obj/amf_tb
+	@$(call replay_run,frozen) || true
+	@if ! grep -q 'BENCH FAIL .* after \(a\|the\) core reset' $(REPLAY_DIR)/frozen/run.log; then \
+	  echo "handoff-replay-bad: $(REPLAY_TEST) did not fail on a replayed access on the frozen netlist" >&2; \
+	  exit 1; fi
+	@grep -m 3 'BENCH FAIL' $(REPLAY_DIR)/frozen/run.log
+	@echo "handoff-replay-bad: $(REPLAY_TEST) fails on the frozen netlist as it must"
+
+# Both benches built side by side, then both runs
+.PHONY: handoff-replays
+handoff-replays:
+	$(MAKE) -j2 $(REPLAY_DIR)/handoff/obj/amf_tb $(REPLAY_DIR)/frozen/obj/amf_tb
+	status=0; $(MAKE) handoff-replay || status=1; $(MAKE) handoff-replay-bad || status=1; exit $$status

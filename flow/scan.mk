@@ -29,7 +29,8 @@ $(SCAN_CELLS): $(SCAN_LIBS)
 
 # ------------------------------------------------------------------ one level
 # $(1) run name, $(2) top module, $(3) netlists, $(4) chain files as
-# MODULE=FILE, $(5) clocks, $(6) inputs held high, $(7) more build options
+# MODULE=FILE, $(5) clocks, $(6) inputs held high, $(7) more build options,
+# $(8) flip-flops that may lie on no chain
 SCAN_VERILATOR := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique \
                   --x-assign unique --top-module scan_shift_bench -j $(SCAN_THREADS) \
@@ -41,7 +42,8 @@ $(SCAN_DIR)/$(1)/bench.sv: $(SCAN_SCRIPT) $(3) $(foreach entry,$(4),$(lastword $
 	python3 $(SCAN_SCRIPT) bench --top $(2) --out $$(@D) \
 	  $(foreach netlist,$(3),--netlist $(netlist)) $(foreach entry,$(4),--chains $(entry)) \
 	  $(foreach model,$(SCAN_MODELS),--models $(model)) \
-	  $(foreach clock,$(5),--clock $(clock)) $(foreach port,$(6),--high $(port))
+	  $(foreach clock,$(5),--clock $(clock)) $(foreach port,$(6),--high $(port)) \
+	  $(foreach pattern,$(8),--unscanned '$(pattern)')
 
 $(SCAN_DIR)/$(1)/obj/scan_shift_bench: $(SCAN_DIR)/$(1)/bench.sv $(filter %.vlt,$(7))
 	@echo "scan: building the $(1) bench"
@@ -78,9 +80,14 @@ TOP_SCAN_CHAINS    ?= $(BUILD)/amf_top/reports/scan_chains.tsv
 
 $(eval $(call scan_build,amf_slice,amf_slice,$(SLICE_SCAN_NETLIST),\
   amf_slice=$(SLICE_SCAN_CHAINS),clk,rst_n scan_en test_mode))
+# The bench fails on a flip-flop that lies on no chain. The two reset
+# synchronizers keep their asynchronous reset, which no scan flip-flop of
+# the library has, and are the only ones left out.
+TOP_UNSCANNED := u_core_reset.* u_bridge_reset.*
+
 $(eval $(call scan_build,amf_top,amf_top,$(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST),\
   amf_top=$(TOP_SCAN_CHAINS) amf_slice=$(SLICE_SCAN_CHAINS),clk reg_clk,\
-  rst_n reg_rst_n scan_en test_mode,--hierarchical tb/scan/slice_block.vlt))
+  rst_n reg_rst_n scan_en test_mode,--hierarchical tb/scan/slice_block.vlt,$(TOP_UNSCANNED)))
 
 .PHONY: slice-scan-shift top-scan-shift scan-shift-bad
 
@@ -157,5 +164,24 @@ endef
 
 $(foreach case,$(SCAN_BAD_CASES),$(eval $(call scan_bad_case,$(case))))
 
+# A flip-flop of the netlist whose row is taken out of the chain table
+# must stop the bench from being written.
+SCAN_BAD_UNCHAINED := u_cache.gen_set[101].valid_q[0]$$_SDFF_PP0_
+
+.PHONY: scan-shift-bad-unchained
+scan-shift-bad-unchained: $(SLICE_SCAN_NETLIST) $(SLICE_SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)/bad_unchained
+	@awk -F'\t' -v OFS='\t' -v flop='$(SCAN_BAD_UNCHAINED)' \
+	  '{name = $$4; gsub(/\\/, "", name)} name == flop {chain = $$1; found = 1; next} \
+	   found && $$1 == chain {$$2 = $$2 - 1} {print}' $(SLICE_SCAN_CHAINS) > $(SCAN_DIR)/bad_unchained/scan_chains.tsv
+	@if cmp -s $(SLICE_SCAN_CHAINS) $(SCAN_DIR)/bad_unchained/scan_chains.tsv; then \
+	  echo "scan-shift-bad: the unchained case changed nothing" >&2; exit 1; fi
+	@if python3 $(SCAN_SCRIPT) bench --top amf_slice --out $(SCAN_DIR)/bad_unchained \
+	  --netlist $(SLICE_SCAN_NETLIST) --chains amf_slice=$(SCAN_DIR)/bad_unchained/scan_chains.tsv \
+	  --clock clk > $(SCAN_DIR)/bad_unchained/bench.log 2>&1; then \
+	  echo "scan-shift-bad: the unchained case passed" >&2; exit 1; fi
+	@grep -F "amf_slice: 1 of its flip-flops on no chain, $(SCAN_BAD_UNCHAINED)" $(SCAN_DIR)/bad_unchained/bench.log
+	@echo "scan-shift-bad: the unchained case fails on its flip-flop as it must"
+
 .PHONY: scan-shift-bad
-scan-shift-bad: $(addprefix scan-shift-bad-,$(SCAN_BAD_CASES))
+scan-shift-bad: $(addprefix scan-shift-bad-,$(SCAN_BAD_CASES) unchained)

@@ -60,12 +60,15 @@ check routed_top     make top-route-gate
 check equivalence_routed make equivalence-routed-slice
 check eco            make eco
 check eco_gate       make eco-gate
+check handoff        make handoff-check
 
 # ---------------------------------------------------------------- own checks fail on bad input
 check floorplan_bad  make check-floorplan-bad
 check gate_bad       make check-stage-bad
 check route_bad      make check-route-bad
 check timing_bad     make timing-table-bad
+check scan_bad       make scan-shift-bad-unchained
+check handoff_bad    make handoff-check-bad
 
 echo "failed: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -13,6 +14,7 @@ PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;
 MODULE = re.compile(r"^\s*module\s+(\S+?)\s*[(;]")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 MODEL_MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", re.MULTILINE)
+FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
 # Extra cycles beyond the longest chain, before and after the pattern starts
 FLUSH_MARGIN   = 64
@@ -106,6 +108,14 @@ def chain_length(module, chain, chain_files, netlist, trail=()):
             blocks += 1
             length += chain_length(cell, int(pin), chain_files, netlist, trail + ((module, chain),))[2]
     return flops, blocks, length
+
+
+# Every flip-flop of a module with a chain file must be on one of its chains.
+def unchained_flops(module, chains, netlist, unscanned):
+    chained = {instance for elements in chains.values() for kind, instance, _ in elements if kind == "flop"}
+    return sorted(name for name, cell in netlist.instances.get(module, {}).items()
+                  if FLOP_CELL.match(cell) and name not in chained
+                  and not any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned))
 
 
 # ------------------------------------------------ cell models
@@ -244,6 +254,11 @@ def bench(arguments):
         module, _, path = entry.partition("=")
         chain_files[module] = read_chain_file(Path(path))
 
+    for module, chains in chain_files.items():
+        missing = unchained_flops(module, chains, netlist, arguments.unscanned)
+        if missing:
+            raise InputError(f"{module}: {len(missing)} of its flip-flops on no chain, {' '.join(missing[:5])}")
+
     top_chains = chain_files.get(arguments.top)
     if top_chains is None:
         raise InputError(f"no chain file for {arguments.top}")
@@ -271,6 +286,14 @@ def bench(arguments):
                 longest + FLUSH_MARGIN, longest + PATTERN_MARGIN)
     print(f"scan bench: {arguments.top}, {count} chains, longest {longest}, "
           f"{sum(netlist.cells.values())} instances")
+
+
+def models(arguments):
+    netlist = Netlist()
+    for path in arguments.netlist:
+        netlist.read(Path(path))
+    model_files = [Path(path) for path in arguments.models]
+    Path(arguments.out).write_text(extra_models(netlist, model_files, arguments.gate_model))
 
 
 # ------------------------------------------------ check
@@ -384,9 +407,17 @@ def main():
     make.add_argument("--gate-model", default="ICGx1_ASAP7_75t_L")
     make.add_argument("--clock", action="append", required=True)
     make.add_argument("--high", action="append", default=[])
+    make.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
+                      help="flip-flops that may lie on no chain")
     make.add_argument("--scan-in", default="scan_in")
     make.add_argument("--scan-out", default="scan_out")
     make.add_argument("--out", required=True)
+
+    cells = commands.add_parser("models", help="write the extra models of the netlists' cells")
+    cells.add_argument("--netlist", action="append", required=True)
+    cells.add_argument("--models", action="append", default=[])
+    cells.add_argument("--gate-model", default="ICGx1_ASAP7_75t_L")
+    cells.add_argument("--out", required=True)
 
     test = commands.add_parser("check", help="compare the capture with the expected chains")
     test.add_argument("--expected", required=True)
@@ -396,6 +427,9 @@ def main():
     try:
         if arguments.command == "bench":
             bench(arguments)
+            return 0
+        if arguments.command == "models":
+            models(arguments)
             return 0
         return check(arguments)
     except InputError as error:
