@@ -380,6 +380,12 @@ where the chain passes to another leaf. The tree's buffers and gates are
 fixed once the tree is legal, because later legalisation in the crowded
 edge strips moved them and lengthened their nets.
 
+The register replay ECO (``eco/reg_replay.tcl``) works on the final layout
+and puts its served flip-flop into the chain of ``u_reg_file.done``, just
+ahead of it. Both flip-flops sit on the same clock net and scan enable, so
+the new shift step needs no hold buffer. The ECO writes the chain table of
+its layout with the new row.
+
 An ECO stage runs between routing and the final stage. It extracts the
 routed wires, takes out the hold buffers of failing setup paths that feed
 one load and are not driven by a port, repairs hold again on the extracted

@@ -215,7 +215,7 @@ the ``clk`` ones. On each chain the chains of the slices come first and the
 flip-flops of the top follow. The chains are listed below.
 
 ========  ===========  ============  ==================
-Chains    Clock        Slice chains  Bits on run r23
+Chains    Clock        Slice chains  Bits on run r31
 ========  ===========  ============  ==================
 0 to 12   ``clk``      2 each        6,285 or 6,286
 13, 14    ``clk``      3 each        8,360 and 8,361
@@ -225,10 +225,12 @@ Chains    Clock        Slice chains  Bits on run r23
 Shift runs at 10 ns on both clocks with ``test_mode`` and ``scan_en`` at 1.
 The shift clock of chains 0 to 14 is ``clk`` on the west edge, and that of
 chain 15 is ``reg_clk`` on the south edge. A chain may invert its data, and on
-run r23 chains 0, 1, 3, 5, 7, 9, 11, 14 and 15 did. The length and polarity of
-each chain are those that the shift test (``make top-scan-shift``) reports
-for the layout, and it shifted all 16 chains on runs r23 and r25. The two
-reset synchronizers' flip-flops lie on no chain. In ``func`` the test ports
+run r31 chains 1, 3, 5, 7, 9, 11, 14 and 15 did. Chain 0 holds the register
+replay ECO's served flip-flop, ahead of ``u_reg_file.done``, and is one bit
+longer than on the layout before the ECO. The length and polarity of each
+chain are those that the shift test (``make top-scan-shift``) reports for
+the layout. The two reset synchronizers' flip-flops lie on no chain, and the
+shift test fails on any other flip-flop that does. In ``func`` the test ports
 carry no data and ``scan_in`` may be tied to 0.
 
 6 Hand-off views
@@ -237,10 +239,13 @@ carry no data and ``scan_in`` may be tied to 0.
 6.1 Views
 ---------
 
-The views handed off are those of the release layout, run r27 (commit
-d460dce). ``make
-handoff`` gathers the views of each level into ``build/handoff/amf_top/`` and
-``build/handoff/amf_slice/``. The files of a level are listed below.
+The views handed off are those of the release run r31 (commit 306944c).
+The slice's come from its final layout, and the top's from its final layout
+with the register replay ECO (``build/amf_top_eco``), so they hold the served
+flip-flop and its gates. ``make handoff`` gathers the views of each level into
+``build/handoff/amf_top/`` and ``build/handoff/amf_slice/``, and the MANIFEST
+of each names the layout that its views come from. The files of a level are
+listed below.
 
 ==========================  ==================================================
 File                        Contents
@@ -252,8 +257,9 @@ File                        Contents
 ``<level>.spef``            parasitics of the one extraction model, for all
                             three corners
 ``<level>.<mode>.sdc``      constraints of ``func`` and ``shift``
-``MANIFEST``                commit, size and SHA-256 sum of each file, written
-                            last, so that a folder without it is incomplete
+``MANIFEST``                commit, layout, size and SHA-256 sum of each file,
+                            written last, so that a folder without it is
+                            incomplete
 ==========================  ==================================================
 
 The constraint files source the SDC helper of the sign-off tool for
@@ -267,24 +273,33 @@ block in R0 with a 20 um margin, a ``DFFHQNx1_ASAP7_75t_L`` 2 um west of each
 pin, an ideal 833 ps clock and wires estimated from placement. ``make
 handoff-check-bad`` fails, as it must, on an abstract without ``clk``.
 
+``make handoff-replay`` builds the bench of the verification plan with the
+hand-off netlists of the top and the slice, the cells' Liberty functions
+and the macros' models, and runs its held-access test ``reg_held_reset``
+without delays. It passes only on ``BENCH PASS``. ``make
+handoff-replay-bad`` runs the same test on the netlist of the top's layout
+before the ECO, and passes only when the test fails there on an access
+carried out again after a core reset. ``make handoff-replays`` builds both
+benches side by side and runs both.
+
 6.2 Readings
 ------------
 
-The check ran on the views of run r27, made by ``make handoff`` in the
-release build from a clean checkout of commit d460dce. ``clk`` stands on the
+The check ran on the views of run r31, made by ``make handoff`` in the
+release build from a clean checkout of commit 306944c. ``clk`` stands on the
 west edge (M4, x = 0.042 um, y = 283.020 um). Both sessions read the views of
 the block without a warning and passed all rules, 8 at SS and 9 at FF, and
 ``make handoff-check-bad`` failed on the abstract without ``clk``, as it must.
 The readings are listed below.
 
 =========================  ================================================
-Item                       Reading, run r27
+Item                       Reading, run r31
 =========================  ================================================
 macro                      class BLOCK, 377.460 x 566.190 um
 signal pins                1,540, with the supplies VDD and VSS
 pins by layer              M4 667, M5 207, M6 666
 pins by side               west 909, east 424, south 120, north 87
-cell area of the view      101,018.6 um2, 0.47 of the footprint
+cell area of the view      101,024.6 um2, 0.47 of the footprint
 arc sets                   3,042, the same at SS and FF
 inputs without an arc      22
 =========================  ================================================
@@ -296,8 +311,8 @@ Path                                      SS (ps)   FF (ps)
 ========================================  ========  ========
 flip-flop to ``ing0_data[0]``, setup      619.7     714.3
 flip-flop to ``ing0_data[0]``, hold       199.2     121.1
-``ing0_ready`` to flip-flop, setup        698.1     781.3
-``ing0_ready`` to flip-flop, hold         178.9     91.9
+``ing0_ready`` to flip-flop, setup        694.0     780.3
+``ing0_ready`` to flip-flop, hold         182.8     92.9
 ========================================  ========  ========
 
 The inputs without an arc are the reserved fields ``ing<p>_data[105:104]``,
@@ -313,9 +328,17 @@ a session apart. With the SS and FF views in two scenes of one OpenROAD
 session the FF paths took the insertion of the SS view, and the capture hold
 of the slice at FF read -16.4 ps that way against +49.1 ps alone.
 
-The check did not read the TT view, ``reg_clk``, the GDS, the SPEF, the
-netlist or the constraint files. The small chip has no routing, clock tree or
-placed I/O, and sign-off has not been run on the hand-off.
+The integrator check did not read the TT view, ``reg_clk``, the GDS, the
+SPEF, the netlist or the constraint files. The small chip has no routing,
+clock tree or placed I/O, and sign-off has not been run on the hand-off.
+
+On run r31 the held-access test passed on the hand-off netlists, with 25
+accesses swept across a core reset. On the frozen netlist it failed on 61
+checks, as it must. LIMHI of region 6 read 0x80000011 after a core reset two
+``reg_clk`` cycles after its held write was acknowledged, FOR requests to
+that region reached host memory, and GENTH read 100 where it must read 512.
+The two benches took 27 minutes to build side by side, and 9 seconds each
+to run.
 
 7 Open items
 ============

@@ -363,6 +363,10 @@ Target                   Action
 ``make sim-clean``       removes the builds and logs
 =======================  ===========================================================
 
+The held-access test also runs on the hand-off netlists of both levels, and
+on the top's netlist before the register replay ECO, where it must fail
+(integration notes, section 6).
+
 The five-slice build defines ``AMF_NUM_SLICES``, which sets the parameter of
 ``dut`` and the bench's slice hash. The other runs assume eight slices, for
 their working sets and the slice of each word.

@@ -77,9 +77,17 @@ read where OpenROAD-flow-scripts installs it (`$FLOW_HOME`).
   the routed top undecided (`equivalence_routed_amf_top`).
 - `make all` builds both levels to GDS in `build/` (link it to a scratch
   folder) and `make eco` adds the ECO to the top; `make signoff` runs the
-  slice's sign-off, the ECO top's (signoff/amf_top_eco.toml) and the
-  project's scripts, the top's on the ECO's layout; `make handoff` gathers
-  the views of the frozen layouts for integration.
+  slice's sign-off, the ECO top's (signoff/amf_top_eco.toml), the
+  project's scripts, the top's on the ECO's layout, and the checks of the
+  hand-off views. `make record` (or `make signoff SIGNOFF_RECORD=--record`)
+  renews runs/signoff.csv.
+- `make handoff` gathers the views for integration: the slice's from its
+  final layout, and the top's from its final layout with the ECO. `make
+  handoff-check` reads them in a small chip, and `make handoff-replays`
+  runs the bench's held-access test on the hand-off netlists, where it must
+  pass, and on the netlist before the ECO, where it must fail. CI runs the
+  integrator check but not the held-access test, whose two gate-level
+  builds took 27 minutes side by side in run r31.
 
 ## ECO
 
@@ -88,8 +96,9 @@ fix: a register access that the core served before a core reset is never
 served again (interface specification, section 7). eco/reg_replay.patch
 changes the register file's RTL and adds the bench run `reg_held_reset`;
 make applies it to a copy of rtl/ and tb/. eco/reg_replay.tcl adds the
-served flip-flop and four gates to the top's final layout, with every other
-cell in place, and routes the 13 nets it touches again. rtl/ and the flow
+served flip-flop, a scan flip-flop put into chain 0 just ahead of the done
+flip-flop, and four gates to the top's final layout, with every other cell
+in place, and routes the 14 nets it touches again. rtl/ and the flow
 scripts are the frozen design's, and signoff/amf_top.toml signs off the
 layout before the ECO. A new run of the flow with the fixed RTL (run r29,
 runs/r29_reg_replay_new_flow.rst) missed setup and hold on the ingress
