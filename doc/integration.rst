@@ -344,29 +344,27 @@ to run.
 ============
 
 The top does not sign off, while the slice does (SIGNOFF PASS amf_slice on
-run r30), and the top's run ended SIGNOFF FAIL with the record check
-failed and the drop open. The top is run r28's frozen layout with the
-register replay ECO,
-which adds the served flip-flop and four gates to the register file. On run
-r30 the ECO's sign-off met setup (+2.5 ps at SS) and hold (+11.6 ps at FF)
-and passed lvs, drc, power, electrical, equiv, rtl, frozen and the function
-checks, and the drop read 1.63% on VDD against 1.6%. The hand-off views of
-section 6 are still those of the frozen layout, without the ECO's cells.
-The rows of the sign-off pending list are listed below, each with the run
-that gave its figure.
+run r31). The top's run ended SIGNOFF OPEN with the drop open, 29 checks
+passed. The top is run r28's frozen layout with the register replay ECO,
+which adds the served flip-flop, on scan chain 0, and four gates to the
+register file. On run r31 the ECO's sign-off met setup (+3.0 ps at SS) and
+hold (+11.6 ps at FF) and passed lvs, drc, power, electrical, equiv, rtl,
+frozen and the function checks, and the drop read 1.63% on VDD against
+1.6%. The rows of the sign-off pending list are listed below, each with
+the run that gave its figure.
 
 ============================  ==============================================  ============  ========
 Item                          Figure                                          Limit         Run
 ============================  ==============================================  ============  ========
-Flat timing of the top        hold -4.4 ps at FF on ``ing3_ready``, -1.7 ps   met           r30
-                              on ``ing1_ready``
-Record of the top's figures   runs/signoff.csv holds run r25's figures        2%            r30
-Static drop of the top        1.63% on VDD at the east end of the spine's     1.6%          r30
+Flat timing of the top        hold -4.4 ps at FF on ``ing3_ready``, -1.7 ps   met           r31
+                              on ``ing1_ready``; -0.3 ps before the ECO,
+                              which moves the reference register
+Static drop of the top        1.63% on VDD at the east end of the spine's     1.6%          r31
                               rows (r27: 1.58% on VSS)
-CI duration                   beyond the aim once routing runs                30 minutes    r29
+CI duration                   4166 s for the landing of commit 3ef6d1f        30 minutes    r30
 Equivalence of the routed     eqcheck undecided: cloned clock gates           proved        r28
 top by eqcheck
-Skew of the top's flip-flops  78.5 ps at SS by make top-clock                 41.7 ps       r30
+Skew of the top's flip-flops  78.5 ps at SS by make top-clock                 41.7 ps       r31
 Placed setup of the slice     -9.5 ps at SS, +18.1 ps once routed             met           r27
 Placed setup of the top       -7.2 ps at SS                                   met           r27
 ============================  ==============================================  ============  ========

@@ -43,4 +43,5 @@ r27  both           sign-off parts  +18.1 / -2.8   0 / -4.5   met    -         0
 r28  ``amf_top``    sign-off parts  +3.0           0          +11.6  -         0      20,813            final-stage sizing, swap passes: slack passes
 r29  ``amf_top``    final           -5.62 (flow)   -          -6.48  -         0      -                 fixed RTL in a new run: lane 3 misses, ECO instead
 r30  both           sign-off        +18.1 / +2.5   0 / 0      +11.6  -         0      5,734 / 20,813    release run: register replay ECO on r28's top
+r31  both           sign-off        +18.1 / +3.0   0 / 0      +11.6  -         0      5,734 / 20,813    release run: served flip-flop on chain 0, ECO views
 ===  =============  ==============  =============  =========  =====  ========  =====  ================  ===================================================

@@ -12,42 +12,48 @@ top level, `amf_top`, around eight copies of one hardened slice partition,
 
 ## Status
 
-Release 1.1 is run r30: one `make signoff` from a clean checkout of commit
-3902ba8, in which the top is run r28's frozen layout with the register
-replay ECO (runs/r30_release_eco.rst). **The design is not signed off.**
+Release 1.2 is run r31, from a clean checkout: the flow and the ECO at
+commit 3dd30d1, and the sign-off of both levels and the project's scripts
+at commit 306944c (runs/r31_release_eco_scan.rst). The top is run r28's
+frozen layout with the register replay ECO, whose served flip-flop is now
+on scan chain 0, and the top's hand-off views come from that layout.
+**The design is not signed off.**
 
-- `amf_slice`: SIGNOFF PASS (29 checks).
-- `amf_top` (the ECO's configuration): SIGNOFF FAIL, 29 checks passed;
-  failed: record; open: ir. Setup is met, +2.5 ps at SS, and hold +11.6 ps
-  at FF; function, equivalence, frozen, crossings, clocks, exceptions,
-  routing, lvs, drc, power and electrical pass. The drop reads 1.63% on
-  VDD against 1.6% (listed). The record check failed because
-  runs/signoff.csv still holds run r25's figures of the top (power
-  without the slices, a failing setup); that row is now listed, and the
-  next `make record` renews the file.
+- `amf_slice`: SIGNOFF PASS (28 checks; record not applicable in a
+  recording run).
+- `amf_top` (the ECO's configuration): SIGNOFF OPEN, 29 checks passed;
+  open: ir, the drop of VDD at 1.63% against 1.6% (listed); record not
+  applicable in the recording run. Setup is met, +3.0 ps at SS, and hold
+  +11.6 ps at FF; function (bench 16 of 16), equivalence, frozen,
+  crossings, clocks, exceptions, routing, lvs, drc, power and electrical
+  pass.
 - Own scripts on the ECO's layout: SLVT share, utilization, wells, slice
-  balance, scan shift on 16 chains, the drop of each instance (24 of 24,
-  worst 2.63% at 1.25 times the power) and the slice's checks pass; the skew of the top's
+  balance, scan shift on 16 chains, the drop of each instance (24 of 24, worst 2.63% at
+  1.25 times the power), the integrator check, the
+  held-access test on the hand-off netlists (and its failure on the
+  frozen netlist) and the slice's checks pass. The skew of the top's
   flip-flops reads 78.5 ps against 41.7 ps, and flat timing misses hold by
-  4.4 ps at FF on `ing3_ready` (and 1.7 ps on `ing1_ready`).
+  4.4 ps at FF on `ing3_ready` (and 1.7 ps on `ing1_ready`), where the
+  layout before the ECO, measured alike, reads -0.3 ps: the ECO moves the
+  register from which the output delays count, not the paths.
 - Open items stand in signoff/pending with their figures, causes and
   attempts: the top's VDD drop, the skew of the top's flip-flops, flat
   timing, placed slack, CI's time and eqcheck on the routed top.
 
 ## Targets and results
 
-Every figure is from run r30 (`make signoff` at commit 3902ba8) unless a
-run is named.
+Every figure is from run r31 unless a run is named.
 
 | Target | Limit | Result |
 |---|---|---|
 | Setup and hold, SS and FF, func and shift, slice | met | met (SIGNOFF PASS amf_slice) |
-| Setup at SS, top, func and shift | met | met, +2.5 ps (r27: -2.8 ps on 7 endpoints) |
+| Setup at SS, top, func and shift | met | met, +3.0 ps (r30: +2.5 ps) |
 | Hold at FF, top | met | met, +11.6 ps |
 | Port registers within the window of the mean (top clocks check) | 41.65 ps | passes (16 of 16) |
 | Static drop, top with its slices, measured power | 1.6% | 1.63% VDD (fails by 0.03 points at the east end of the spine's rows); VSS passes |
 | Skew of the top's flip-flops (own script) | 41.7 ps | 78.5 ps |
 | Flat timing, top with its slices (own script) | met | setup met (+3.0 ps); hold -4.4 ps at FF on `ing3_ready`, -1.7 ps on `ing1_ready` |
+| Every flip-flop on a scan chain, reset synchronizers aside | all | all, 16 chains shift |
 | Setup after placement | within 42 ps | slice -9.5 ps, top -7.2 ps (r27) |
 | Sustained hit rate, eight slices | 3,960 a 1,000 cycles | 3,989 |
 | Local-hit latency | 8 cycles | 8 |
